@@ -99,7 +99,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.digest
 # placement
 
 $(STAMPS)/place.digest: $(STAMPS)/floorplan.done FORCE
-	$(call digest,$(STAMPS)/floorplan.digest flow/global_place.tcl flow/resize.tcl flow/supplies.tcl)
+	$(call digest,$(STAMPS)/floorplan.digest flow/global_place.tcl flow/resize.tcl flow/supplies.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/place.done: $(STAMPS)/place.digest
 	$(ORFS) do-place
@@ -140,3 +140,5 @@ image:
 	  openroad -no_init -exit scripts/layout_image.tcl
 
 FORCE:
+
+include flow/backend.make

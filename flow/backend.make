@@ -86,5 +86,6 @@ signoff: final
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/target_checks.tcl || failed="$$failed target_checks"; \
 	scripts/power_windows.sh --odb $(RESULTS)/6_final.odb --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef \
 	  --threads $(NUM_CORES) || failed="$$failed power_windows"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

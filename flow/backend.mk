@@ -1,8 +1,3 @@
-# back end: scan chains, clock tree, routing, final report
-
-# scan chains
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
-
 # clock tree
 # The SDC is read again and timing repaired in the POST_CTS hook, once the tree is built.
 export PRE_CTS_TCL            = flow/cts_pre.tcl

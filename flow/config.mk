@@ -63,3 +63,9 @@ export TNS_END_PERCENT        = 100
 export PRE_GLOBAL_PLACE_TCL   = flow/global_place.tcl
 export PRE_RESIZE_TCL         = flow/resize.tcl
 export POST_DETAIL_PLACE_TCL  = flow/supplies.tcl
+
+# scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# clock tree, routing and final layout
+include flow/backend.mk

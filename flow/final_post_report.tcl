@@ -1,5 +1,3 @@
-source flow/cts_clock.tcl
-
 # Each corner reads the extracted parasitics for itself: read once, the fast corner's hold is
 # reported a few ps off.
 foreach corner [get_scenes] {
@@ -10,5 +8,5 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_clock_tree slow
-report_clock_tree fast
+report_clock_latency -clocks clk -scenes slow
+report_clock_skew -setup -scenes slow
