@@ -225,21 +225,43 @@ unchanged. At 69,000 cells the script takes about 8 minutes on 4 threads:
 4 for the build, half a minute for the three runs, and 3 for the power
 sessions, which read a full-load dump of about 2.4 GB.
 
+Floorplan and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` runs in CI on the placed database. It
+holds the flow's settings and the placed design to the physical plan:
+signal layers M1 to M7, utilization at floorplan within 2.5 points of the
+target, the SRAM rows, orientations, channels and gaps, the keep-outs
+around the macros, and the pins by edge, order and span.
+
+It also traces the scan chains through the netlist from each
+``scan_in`` port, through buffers, from scan output to scan input. Chains
+0 to 6 must hold only flops clocked from ``clk``, with lengths within one
+flop of each other, and chain 7 only flops clocked from ``pclk``. Every
+scan flop must be in exactly one chain, no chain may end on a
+synchronizer's first stage, and each ``scan_out`` must be the last flop of
+its chain ANDed with ``scan_en``.
+
 Failing inputs
 ~~~~~~~~~~~~~~
 
-Each script was run once on a bad input, on the placed database of the
-TAPS 3 build, and failed as below.
+Each script was run once on a bad input and failed as below. The clock,
+target and power scripts were run on the placed database of the TAPS 3
+build, the floorplan check on the placed database of R06.
 
-=====================  =========================================================  ====================================================
-Script                 Bad input                                                  Output
-=====================  =========================================================  ====================================================
-``clock_report.tcl``   Copy of the database with the ``clk`` pin of               ``19 SRAM clock pins on clk, expected 20``,
-                       ``u_obs_bank.gen_sram[3].u_sram.u_macro`` disconnected     ``CLOCK REPORT FAIL``
-``target_checks.tcl``  ``SLVT_MAX_PCT=0.05``                                      ``SLVT cells 49 of 69258, 0.07% by count ...
-                                                                                  limit 0.05% by count FAIL``
-``target_checks.tcl``  Copy of the database with one buffer renamed ``hold1``     ``hold buffers: 1 in the database, 0 inserted by
-                                                                                  the flow's logs``, ``TARGET CHECKS FAIL``
-``power_windows.sh``   ``--max-pct 1``                                            ``idle standard-cell power 1.78% of full load at SS,
-                                                                                  limit 1% FAIL``
-=====================  =========================================================  ====================================================
+=======================  ======================================================  =======================================================
+Script                   Bad input                                               Output
+=======================  ======================================================  =======================================================
+``clock_report.tcl``     Copy of the database with the ``clk`` pin of            ``19 SRAM clock pins on clk, expected 20``,
+                         ``u_obs_bank.gen_sram[3].u_sram.u_macro`` disconnected  ``CLOCK REPORT FAIL``
+``target_checks.tcl``    ``SLVT_MAX_PCT=0.05``                                   ``SLVT cells 49 of 69258, 0.07% by count ...
+                                                                                 limit 0.05% by count FAIL``
+``target_checks.tcl``    Copy of the database with one buffer renamed ``hold1``  ``hold buffers: 1 in the database, 0 inserted by
+                                                                                 the flow's logs``, ``TARGET CHECKS FAIL``
+``power_windows.sh``     ``--max-pct 1``                                         ``idle standard-cell power 1.78% of full load at SS,
+                                                                                 limit 1% FAIL``
+``check_floorplan.tcl``  ``tests/cases/floorplan_macro_turned.tcl``: reference   ``reference bank 5 is R180, planned R0`` and five
+                         bank 5 turned to R180 and no longer fixed               more, ``floorplan check failed: 6 problems``
+``check_floorplan.tcl``  ``tests/cases/scan_chain_cut.tcl``: the 500th flop of   ``1020 scan flops are in no chain``, ``clk scan
+                         chain 2 takes its scan input from the 10th              chains differ by more than one flop: 1030 1030 10 ...``
+=======================  ======================================================  =======================================================

@@ -227,6 +227,165 @@ foreach {edge planned} [list west $west_pins south $south_pins north $north_pins
   }
 }
 
+# scan chains: 7 on clk of equal length, one on pclk, every scan flop once, no chain ending on a
+# synchronizer's first stage, each scan output gated by scan_en
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+# the pins that a net reaches through buffers
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          continue
+        }
+        set inst [$pin getInst]
+        if {[is_buffer $inst]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend loads $pin
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops $inst [clock_source [$inst findITerm CLK]]
+  }
+}
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    fail "scan_in\[$chain\] is missing"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set inputs [lmap pin [scan_loads $net] {expr {[[$pin getMTerm] getName] eq "SI" ? $pin : [continue]}}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set flop [[lindex $inputs 0] getInst]
+    if {[dict exists $chained $flop]} {
+      fail "scan flop [$flop getName] is in chains [dict get $chained $flop] and $chain"
+      break
+    }
+    dict set chained $flop $chain
+    set clock [dict get $scan_flops $flop]
+    if {$clock ne [expr {$chain < 7 ? "clk" : "pclk"}]} {
+      fail "scan chain $chain holds [$flop getName], clocked from '$clock'"
+    }
+    incr length
+    set last $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  lappend lengths $length
+  if {$last eq ""} {
+    fail "scan chain $chain holds no flop"
+    continue
+  }
+  if {[regexp {\.stage1(\\?\[\d+\\?\])?\$} [$last getName]]} {
+    fail "scan chain $chain ends on synchronizer stage [$last getName]"
+  }
+  set gate ""
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach pin [$out_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set gate [$pin getInst]
+    }
+  }
+  while {$gate ne "" && [is_buffer $gate]} {
+    set driven [[$gate findITerm A] getNet]
+    set gate ""
+    foreach pin [$driven getITerms] {
+      if {[$pin isOutputSignal]} {
+        set gate [$pin getInst]
+      }
+    }
+  }
+  set gate_inputs {}
+  if {$gate ne "" && [string match AND2* [[$gate getMaster] getName]]} {
+    set gate_inputs [lmap pin [$gate getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  }
+  set has_enable 0
+  set has_last 0
+  foreach pin $gate_inputs {
+    # scan_en reaches the gate through a long buffer chain
+    set source [$pin getNet]
+    for {set depth 0} {$depth < 1000} {incr depth} {
+      if {[llength [$source getBTerms]] && [[lindex [$source getBTerms] 0] getName] eq "scan_en"} {
+        set has_enable 1
+        break
+      }
+      set driver ""
+      foreach driving [$source getITerms] {
+        if {[$driving isOutputSignal]} {
+          set driver $driving
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      if {[$driver getInst] eq $last} {
+        set has_last 1
+        break
+      }
+      if {![is_buffer [$driver getInst]]} {
+        break
+      }
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  if {!$has_enable || !$has_last} {
+    fail "scan_out\[$chain\] is not the last flop of its chain ANDed with scan_en"
+  }
+}
+set unchained [expr {[dict size $scan_flops] - [dict size $chained]}]
+if {$unchained} {
+  fail "$unchained scan flops are in no chain"
+}
+set clock_lengths [lrange $lengths 0 6]
+if {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths] > 1} {
+  fail "clk scan chains differ by more than one flop: $clock_lengths"
+}
+
 foreach failure $failures {
   puts "FAIL: $failure"
 }
@@ -234,5 +393,5 @@ if {[llength $failures]} {
   puts "floorplan check failed: [llength $failures] problems"
   exit 1
 }
-puts [format "floorplan check passed: utilization %.1f%% at floorplan, north gap %.2f um, south pin gap %.2f um" \
-  $utilization $north_gap $south_gap]
+puts [format "floorplan check passed: utilization %.1f%% at floorplan, north gap %.2f um, south pin gap %.2f um, scan chains of %s flops" \
+  $utilization $north_gap $south_gap [join $lengths /]]
