@@ -638,6 +638,12 @@ Core                                        264.384 x 165.240 um (612 rows)
 Utilization at the floorplan                52.5%
 ==========================================  ===============================
 
+The RTL and the outline are frozen. The frozen RTL is that of commit
+``5d9ee1d``, and the die and core are both 264.384 x 165.240 um
+(43,686.8 um2, a ratio of 1.600). From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and the outline
+and pin sides do not change.
+
 The SRAMs stand in two rows along the long edges. A facing pair is two
 SRAMs whose pin edges face a 16 um channel, which holds that pair's bank
 slice, and its width is ``2 x 16.72 + 16 = 49.44`` um. The rows are fixed

@@ -6,6 +6,10 @@
 
 The design is **not signed off**. The default flow runs through placement with timing met there. With the back-end settings the design reaches global route with no overflow and WNS 0 (R06); detailed routing, the GDS and a whole sign-off run are open.
 
+## RTL freeze
+
+The RTL is frozen at commit `5d9ee1d`, and the outline with it: die and core 264.384 x 165.240 um, 43,686.8 um2. From here on an RTL change needs a reason from a report, a review finding or a failing test.
+
 ## Targets
 
 | Target | Specification | Measured | Run |
