@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # verification: model vectors, testbench, coverage, mutants, four-state reset
 
-.PHONY: model-check functional four-state ci ci-functional ci-physical
+.PHONY: model-check functional four-state scan-false-path ci ci-functional ci-physical
 
 model-check:
 	$(PYTHON) model/gen_cases.py --check
@@ -19,11 +19,15 @@ functional:
 four-state:
 	scripts/sim_four_state.sh --out build/four_state/rtl
 
+# the functional mode's false path from the scan inputs
+scan-false-path:
+	scripts/prove_scan_in_func.sh
+
 # continuous integration: the functional checks beside the flow through placement
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-functional ci-physical
 
-ci-functional: model-check functional four-state
+ci-functional: model-check functional four-state scan-false-path
 
 ci-physical: ci-flow early
 
@@ -37,6 +41,8 @@ NUM_CORES  := 8
 
 VERILOG_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES     := flow/flow.sdc $(wildcard constraints/*.sdc)
+# the flow reads only these; the mode files are sign-off's and the views'
+FLOW_SDC_FILES := flow/flow.sdc constraints/dpd_est.sdc
 
 # The platform overwrites DONT_USE_CELLS from a design's config.mk, so the list goes on the command line:
 # the platform's own, and DFFHQx4, which has no scan twin. Scan flops and clock gates stay out of
@@ -89,7 +95,7 @@ FLOORPLAN_SCRIPTS := flow/core_size.tcl flow/pin_order.tcl flow/pins.tcl flow/ma
 # The netlist is read with a fresh copy of the constraints (1_synth) here, so that a change of
 # SDC alone does not rerun Yosys.
 $(STAMPS)/floorplan.digest: $(STAMPS)/synth.done FORCE
-	$(call digest,$(RESULTS)/1_2_yosys.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS),placement)
+	$(call digest,$(RESULTS)/1_2_yosys.v $(FLOW_SDC_FILES) $(FLOORPLAN_SCRIPTS),placement)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.digest
 	cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc

@@ -616,6 +616,13 @@ Scan flops are the kit's SDFH cells, whose output is inverted. A scan
 output is the chain's last flop ANDed with ``scan_en``, so it is constant
 in ``func``. In the RTL the scan ports exist and ``scan_out`` is tied low.
 
+In ``func`` the scan inputs of chains 0 to 6 are false paths to ``clk``.
+With ``scan_en`` at 0 a scan flop's next state does not depend on its scan
+input, which ``scripts/prove_scan_in_func.sh`` proves from the Liberty
+function of every SDFH cell. ``scan_in[7]`` stays bounded as a crossing
+into ``pclk``. The flow leaves ``scan_en`` free and keeps these paths, so
+that their hold is repaired.
+
 Physical plan
 -------------
 

@@ -249,19 +249,21 @@ Each script was run once on a bad input and failed as below. The clock,
 target and power scripts were run on the placed database of the TAPS 3
 build, the floorplan check on the placed database of R06.
 
-=======================  ======================================================  =======================================================
-Script                   Bad input                                               Output
-=======================  ======================================================  =======================================================
-``clock_report.tcl``     Copy of the database with the ``clk`` pin of            ``19 SRAM clock pins on clk, expected 20``,
-                         ``u_obs_bank.gen_sram[3].u_sram.u_macro`` disconnected  ``CLOCK REPORT FAIL``
-``target_checks.tcl``    ``SLVT_MAX_PCT=0.05``                                   ``SLVT cells 49 of 69258, 0.07% by count ...
-                                                                                 limit 0.05% by count FAIL``
-``target_checks.tcl``    Copy of the database with one buffer renamed ``hold1``  ``hold buffers: 1 in the database, 0 inserted by
-                                                                                 the flow's logs``, ``TARGET CHECKS FAIL``
-``power_windows.sh``     ``--max-pct 1``                                         ``idle standard-cell power 1.78% of full load at SS,
-                                                                                 limit 1% FAIL``
-``check_floorplan.tcl``  ``tests/cases/floorplan_macro_turned.tcl``: reference   ``reference bank 5 is R180, planned R0`` and five
-                         bank 5 turned to R180 and no longer fixed               more, ``floorplan check failed: 6 problems``
-``check_floorplan.tcl``  ``tests/cases/scan_chain_cut.tcl``: the 500th flop of   ``1020 scan flops are in no chain``, ``clk scan
-                         chain 2 takes its scan input from the 10th              chains differ by more than one flop: 1030 1030 10 ...``
-=======================  ======================================================  =======================================================
+=========================  ======================================================  =======================================================
+Script                     Bad input                                               Output
+=========================  ======================================================  =======================================================
+``clock_report.tcl``       Copy of the database with the ``clk`` pin of            ``19 SRAM clock pins on clk, expected 20``,
+                           ``u_obs_bank.gen_sram[3].u_sram.u_macro`` disconnected  ``CLOCK REPORT FAIL``
+``target_checks.tcl``      ``SLVT_MAX_PCT=0.05``                                   ``SLVT cells 49 of 69258, 0.07% by count ...
+                                                                                   limit 0.05% by count FAIL``
+``target_checks.tcl``      Copy of the database with one buffer renamed ``hold1``  ``hold buffers: 1 in the database, 0 inserted by
+                                                                                   the flow's logs``, ``TARGET CHECKS FAIL``
+``power_windows.sh``       ``--max-pct 1``                                         ``idle standard-cell power 1.78% of full load at SS,
+                                                                                   limit 1% FAIL``
+``check_floorplan.tcl``    ``tests/cases/floorplan_macro_turned.tcl``: reference   ``reference bank 5 is R180, planned R0`` and five
+                           bank 5 turned to R180 and no longer fixed               more, ``floorplan check failed: 6 problems``
+``check_floorplan.tcl``    ``tests/cases/scan_chain_cut.tcl``: the 500th flop of   ``1020 scan flops are in no chain``, ``clk scan
+                           chain 2 takes its scan input from the 10th              chains differ by more than one flop: 1030 1030 10 ...``
+``prove_scan_in_func.sh``  ``--scan-en 1``: the proof with the enable at 1         ``SDFHx1_ASAP7_75t_R: next state depends on SI
+                                                                                   with SE at 1``, ``SCAN FALSE PATH PROOF FAIL``
+=========================  ======================================================  =======================================================
