@@ -52,6 +52,9 @@ export MAX_ROUTING_LAYER = M7
 
 export TARGET_UTILIZATION = 52
 export CHANNEL_WIDTH      = 16
+# The upper bank's lowest M4 pin lies 48 nm above its edge. Stacked flush, the router's wire at that
+# pin touched the blockage of the bank below (R08).
+export OBSERVATION_STACK_GAP = 0.288
 export NORTH_GAP_MIN      = 20
 export SOUTH_GAP_MIN      = 8
 

@@ -54,15 +54,16 @@ for {set bank 8} {$bank < 16} {incr bank} {
 # observation banks: two-high stacks against the east edge, banks 0 and 2 west (MY), 1 and 3 east (R0)
 for {set bank 0} {$bank < 4} {incr bank} {
   set x [expr {$core_right - $observation_width - ($bank % 2 ? 0 : $observation_width + $::env(CHANNEL_WIDTH))}]
-  set y [expr {$core_bottom + ($bank / 2) * $macro_height}]
+  set y [expr {$core_bottom + ($bank / 2) * ($macro_height + $::env(OBSERVATION_STACK_GAP))}]
   set orientation [expr {$bank % 2 ? "R0" : "MY"}]
   place_macro -macro_name [[dict get $observation_banks $bank] getName] -location [list $x $y] -orientation $orientation
 }
 
 # place_macro snaps each origin to put the M4 pins on tracks, and the rows must still be flush
+set stack_base [expr {[$core yMin] + round(($macro_height + $::env(OBSERVATION_STACK_GAP)) * $dbu)}]
 foreach inst [concat [dict values $reference_banks] [dict values $observation_banks]] {
   set box [$inst getBBox]
-  if {[$box yMin] != [$core yMin] && [$box yMax] != [$core yMax] && [$box yMin] != [$core yMin] + round($macro_height * $dbu)} {
+  if {[$box yMin] != [$core yMin] && [$box yMax] != [$core yMax] && [$box yMin] != $stack_base} {
     error "[$inst getName] at y [expr {double([$box yMin]) / $dbu}] is not flush with its row"
   }
 }

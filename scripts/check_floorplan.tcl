@@ -16,7 +16,7 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-foreach name {TARGET_UTILIZATION CHANNEL_WIDTH NORTH_GAP_MIN SOUTH_GAP_MIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {TARGET_UTILIZATION CHANNEL_WIDTH OBSERVATION_STACK_GAP NORTH_GAP_MIN SOUTH_GAP_MIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     error "$::env(CHECK_CONFIG) does not set $name"
   }
@@ -137,7 +137,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   if {$bank % 2 == 0 && ![near [lindex [box [expr {$bank + 1}] obs] 0] [expr {$right + $channel}]]} {
     fail "observation banks $bank and [expr {$bank + 1}] do not face across a $channel um channel"
   }
-  set base [expr {$bank < 2 ? $core_bottom : [lindex [box [expr {$bank - 2}] obs] 3]}]
+  set base [expr {$bank < 2 ? $core_bottom : [lindex [box [expr {$bank - 2}] obs] 3] + [dict get $settings OBSERVATION_STACK_GAP]}]
   if {![near $bottom $base]} {
     fail "observation bank $bank is not stacked from the south edge"
   }
