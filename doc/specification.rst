@@ -674,7 +674,10 @@ stops the flow. The centre band between the rows is ``H - 84`` um high
 (81.24 um) and holds the logic: capture input registers and coefficient
 port at the west edge, then the replay reader, the basis generator, the
 decimator slices and the lanes, with the error former beside the
-observation banks, whose stacks rise 84 um from the south edge.
+observation banks, whose stacks rise 84.288 um from the south edge. The
+two banks of a stack stand 0.288 um (six M4 tracks) apart, because the
+upper bank's lowest M4 pin lies 48 nm above its edge, and with the banks
+flush the router's wire at that pin met the blockage of the bank below.
 
 Orientations put ``clk``, address and control pins at the channel mouth,
 nearest the centre band: the even bank of a pair is MY and the odd bank R0
