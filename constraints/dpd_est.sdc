@@ -82,10 +82,17 @@ set_output_delay {*}$pclk_edge -max 4000 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 
 # scan, north
-set_input_delay {*}$clk_edge -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$clk_edge -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
+set clk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_edge -max $scan_budget $clk_scan_inputs
+set_input_delay {*}$clk_edge -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_edge -max $scan_budget $clk_scan_outputs
+set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
+# chain 7 holds the pclk flops
+set_input_delay {*}$pclk_edge -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_edge -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 set_input_delay -clock clk 0 [get_ports rst_n]

@@ -10,6 +10,7 @@ export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_L
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_L
 export CLOCK_SLEW_PS          = 60
 export CLOCK_WIRE_MAX_UM      = 80
+export CLOCK_SPLIT_LOADS      = 20
 export CLOCK_REPAIR_BUFFER    = BUFx12_ASAP7_75t_L
 export CLOCK_INSERTION_PS     = 350
 export CLOCK_SKEW_PS          = 80

@@ -69,6 +69,7 @@ export POST_DETAIL_PLACE_TCL  = flow/supplies.tcl
 
 # scan chains, stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 
 # clock tree, routing and final layout
 include flow/backend.mk

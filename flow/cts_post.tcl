@@ -41,8 +41,9 @@ estimate_parasitics -placement
 report_clock_tree slow
 
 # clock pin slew
-# A flop's clock net that sees more than the slew limit at SS, with its driver far from its
-# sinks, takes a buffer at the sinks' centroid, so that the long wire drives one input.
+# The builder leaves small gated nets unclustered, with up to 80 flops on one driver, and some leaves
+# spread over 80 um. Each flop clock net over the slew limit at SS is cut along its longer side into
+# groups of at most CLOCK_SPLIT_LOADS, each driven by a buffer at its centroid.
 set slow_nets {}
 foreach pin [concat [flop_clock_pins clk] [flop_clock_pins pclk]] {
   if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_PS)} {
@@ -52,26 +53,28 @@ foreach pin [concat [flop_clock_pins clk] [flop_clock_pins pclk]] {
 set split 0
 foreach net [dict keys $slow_nets] {
   set loads {}
-  set x 0
-  set y 0
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
-      lappend loads [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
-      lassign [[$load getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
+      lassign [[$load getInst] getLocation] x y
+      lappend loads [list $x $y [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]]
     }
   }
-  set x [expr {$x / [llength $loads]}]
-  set y [expr {$y / [llength $loads]}]
-  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-  if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(CLOCK_WIRE_MAX_UM) * $dbu / 2} {
-    insert_buffer -buffer_cell $::env(CLOCK_REPAIR_BUFFER) -load_pins $loads -buffer_name clock_slew_buffer \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $::env(CLOCK_SPLIT_LOADS) - 1) / $::env(CLOCK_SPLIT_LOADS)}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+    insert_buffer -buffer_cell $::env(CLOCK_REPAIR_BUFFER) -load_pins [lmap load $group {lindex $load 2}] \
+      -buffer_name clock_slew_buffer -location [list $x $y]
     incr split
   }
 }
-puts "clock slew: [dict size $slow_nets] flop clock nets over $::env(CLOCK_SLEW_PS) ps, $split split"
+puts "clock slew: [dict size $slow_nets] flop clock nets over $::env(CLOCK_SLEW_PS) ps, $split buffers"
 estimate_parasitics -placement
 
 # over-padded branches

@@ -210,3 +210,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 $scan_enable setDoNotTouch $dont_touch
+
+# port buffers
+# The flow buffers ports before global placement, when the scan ports were not yet connected.
+set port_y [expr {double([$core yMax]) / $dbu - 1.0}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $name]
+    set port_x [expr {double([[$bterm getBBox] xCenter]) / $dbu}]
+    insert_buffer -net [sta::find_net [[$bterm getNet] getName]] -buffer_cell $::env(SCAN_PORT_BUFFER) \
+      -location [list $port_x $port_y] -buffer_name scan_port_buffer
+  }
+}
+puts "scan ports: [expr {2 * $chain_count}] buffered"

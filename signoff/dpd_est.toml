@@ -64,12 +64,6 @@ from = ["u_apb_regs.u_sync_core_reset.d[0]", "u_apb_regs.u_sync_reset.q[0]"]
 modes = ["func"]
 reason = "each domain's synchronized reset also resets both ends of every crossing, through a synchronizer in the other domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn", "u_apb_regs.u_sync_core_reset.d[0]", "u_apb_regs.u_sync_reset.q[0]"]
-modes = ["shift"]
-reason = "in scan shift every synchronizer flop takes its scan input, so no reset passes through"
-
 # toggles and status
 [[crossing]]
 scheme = "synchroniser"
