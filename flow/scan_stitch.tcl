@@ -213,13 +213,31 @@ $scan_enable setDoNotTouch $dont_touch
 
 # port buffers
 # The flow buffers ports before global placement, when the scan ports were not yet connected.
-set port_y [expr {double([$core yMax]) / $dbu - 1.0}]
+set port_buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
+set port_y [expr {[$core yMax] - [$port_buffer_master getHeight]}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
     set bterm [$block findBTerm $name]
-    set port_x [expr {double([[$bterm getBBox] xCenter]) / $dbu}]
-    insert_buffer -net [sta::find_net [[$bterm getNet] getName]] -buffer_cell $::env(SCAN_PORT_BUFFER) \
-      -location [list $port_x $port_y] -buffer_name scan_port_buffer
+    set port_net [$bterm getNet]
+    set base [string map {"\[" _ "\]" ""} $name]
+    set buffer [odb::dbInst_create $block $port_buffer_master "${base}_buffer"]
+    set inner_net [odb::dbNet_create $block "${base}_buffered"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach load [$port_net getITerms] {
+        $load disconnect
+        $load connect $inner_net
+      }
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      set driver [$port_net getFirstOutput]
+      $driver disconnect
+      $driver connect $inner_net
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $port_net
+    }
+    $buffer setLocation [[$bterm getBBox] xCenter] $port_y
+    $buffer setPlacementStatus PLACED
   }
 }
 puts "scan ports: [expr {2 * $chain_count}] buffered"
