@@ -74,7 +74,14 @@ awk '
 # bench around the netlist
 # The build is skipped when its inputs are unchanged since the last one.
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') || fail "cannot read design.json"
-sources="scripts/power_windows.vlt $out/cells.v tb/models/ICGx1_ASAP7_75t_R.v $bench $netlist scripts/power_windows.sv"
+# The clock tree swaps the gates to stronger cells of the same function, so each gate cell in the
+# netlist gets the model of tb/models under its own name.
+gates=$(grep -o 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' "$netlist" | sort -u)
+[ -n "$gates" ] || fail "no clock gate cell in $netlist"
+for gate in $gates; do
+  sed "s/ICGx1_ASAP7_75t_R/$gate/" tb/models/ICGx1_ASAP7_75t_R.v
+done > "$out/gates.v" || fail "cannot write $out/gates.v"
+sources="scripts/power_windows.vlt $out/cells.v $out/gates.v $bench $netlist scripts/power_windows.sv"
 sha256sum $sources > "$out/build.digest.new" || fail "cannot read the simulation sources"
 if [ -x "$out/obj/sim" ] && cmp -s "$out/build.digest.new" "$out/build.digest"; then
   echo "power_windows: simulation unchanged, not rebuilt"
