@@ -6,6 +6,9 @@ Each row is a run that decided something. Timing is at the slow corner
 uncertainty, in the ``func`` mode with ``scan_en`` held at 0, on the
 placement's estimated parasitics and ideal clocks unless the stage says
 otherwise. Area is the standard-cell and macro area the flow reports.
+From R08 on, a sign-off row gives ``signoff run``'s own figures: setup at
+SS and hold at FF in ``func`` with extracted parasitics, and the router's
+markers as DRC (the deck's count of markers outside the stock rules was 0).
 
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 Run    Netlist                         Stage        WNS (ps)  TNS (ns)   Hold    Overflow  DRC    Area (um2), util.
@@ -17,6 +20,11 @@ R04    compressed adds, TAPS 3         placement    -161      -150       --     
 R05    R04 with ABC_AREA = 1           placement    +13.8     0          -6.9    --        --     22,200 (78,805 cells)
 R06    R05, scan chains, clock tree    global       0         0          +10.0   0         --     23,743, 54%
                                        route
+R07    R06 from the tree, 6 threads    detailed     --        --         --      0         --     --
+                                       route, OOM
+R08    R06 scripts, clean checkout     sign-off     +2.3      0          -2.2    0         2      23,566, 54%
+R09    R08 placement, trunk repair     clock tree   0         0          +2.3    --        --     --
+       buffers taken out
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -25,3 +33,6 @@ Records
 * R01 to R03: *First synthesis and the choice of TAPS*
 * R03 to R05: *Placed timing and the adder structure*
 * R06: *Scan chains, clock tree and global route*
+* R07: *Detailed routing beside another run*
+* R08: *First routed database and sign-off run*
+* R09: *Clock trunk and insertion delay*
