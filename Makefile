@@ -140,9 +140,10 @@ $(FLOW_BUILD)/handoff/west_pin_order.txt: $(STAMPS)/floorplan.done flow/west_pin
 # layout picture of a stage, for the README and the run records
 IMAGE_ODB ?= $(RESULTS)/3_place.odb
 IMAGE_FILE ?= build/images/layout.png
+IMAGE_ROUTED ?= 0
 image:
 	@mkdir -p $(dir $(IMAGE_FILE))
-	IMAGE_ODB=$(IMAGE_ODB) IMAGE_FILE=$(abspath $(IMAGE_FILE)) IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_FILE=$(abspath $(IMAGE_FILE)) IMAGE_WIDTH=800 IMAGE_ROUTED=$(IMAGE_ROUTED) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl
 
 FORCE:

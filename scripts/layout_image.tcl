@@ -1,3 +1,3 @@
-# picture of a database, cells and M1 to M4 only, for the README and run records
+# picture of a database for the README and run records
 read_db $::env(IMAGE_ODB)
 gui::show "source [file dirname [info script]]/layout_image_view.tcl" false
