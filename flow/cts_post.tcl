@@ -82,7 +82,9 @@ estimate_parasitics -placement
 # to 100 ps. While a sink behind a delay buffer is later than the latest sink that has none, the
 # delay buffer nearest that sink is taken out.
 set sinks [concat [flop_clock_pins clk] [sram_clock_pins]]
-for {set pass 0} {$pass < 12} {incr pass} {
+# A pass takes out one buffer per late sink. After 12 passes R10 still had seven ahead of one SRAM
+# gate, 100 ps late.
+for {set pass 0} {$pass < 40} {incr pass} {
   set unpadded 0
   set late {}
   sta::worst_slack_cmd max
