@@ -54,8 +54,9 @@ the top-level testbench (``+test=NAME``).
      - Every gate enable is ORed with its domain's synchronized reset, and
        the minimum reset length counts the gate's latch cycle.
      - Bench ``reset_transfer`` and ``reset_run`` from a random start
-       state. ``scripts/sim_four_state.sh``. Gate simulation from random
-       and all-ones starts (sign-off, not yet run on a final netlist).
+       state. ``scripts/sim_four_state.sh`` on the RTL and on R08's final
+       netlist. Gate simulation from random and all-ones starts (sign-off
+       ``gatesim``, 22 runs passed on R08's final netlist).
    * - DR-5
      - A reset of one domain alone created or lost commands, gave a false
        done, or left BUSY set for good.
@@ -79,9 +80,9 @@ the top-level testbench (``+test=NAME``).
      - Serious
      - A third root gate ``mem``, open during capture or estimation, with
        the 20 SRAM gates below it.
-     - Clock report per SRAM and per gated branch (not yet run: no clock
-       tree). Gate simulation of the bench on the final netlist (not yet
-       run).
+     - Clock report per SRAM and per gated branch (R08: every SRAM clock
+       pin on ``clk``, 307.3 to 357.5 ps at SS). Gate simulation of the
+       bench on the final netlist (sign-off ``gatesim``, R08).
    * - DR-8
      - The north row needed the whole core width, and the outline was
        sized before TAPS was chosen.
@@ -98,7 +99,8 @@ the top-level testbench (``+test=NAME``).
      - 350 ps at SS, west port registers at 320 to 350 ps, short trees
        padded, port registers within 30 ps of the mean at every corner.
      - Clock report at SS, TT and FF per port-register group, SRAM and
-       gated branch (not yet run: no clock tree).
+       gated branch. R08 misses: latest sink 403.0 ps, west port registers
+       342.5 to 398.0 ps, port registers up to 38.7 ps from their mean.
    * - DR-10
      - The kit's SRAM model drives X after an edge with ``ce_in`` low, so a
        bank clocked every cycle gave X on odd samples.
@@ -138,14 +140,15 @@ the top-level testbench (``+test=NAME``).
        1,350 SRAM inputs at FF.
      - Minor
      - About one hold buffer per SRAM input is budgeted.
-     - Hold-buffer share from the final layout (not yet run).
+     - Hold-buffer share from the final layout. R08: 2,333 buffers,
+       1.56% of cell area.
    * - DR-16
      - With much SLVT, leakage at SS left idle power near the 15% limit.
      - Minor
      - RVT flops and most logic, LVT clock tree and near-critical paths,
        SLVT only where needed.
-     - Idle and full-load power at SS from the workload (not yet run on a
-       routed layout).
+     - Idle and full-load power at SS from the workload. R08: idle 5.97%
+       of full load, SLVT 0.07% of cells.
    * - DR-17
      - The decimator estimate left no room for its delay line.
      - Minor

@@ -257,6 +257,7 @@ proc clock_source {iterm} {
   }
   return ""
 }
+
 # the pins that a net reaches through buffers
 proc scan_loads {net} {
   set loads {}
