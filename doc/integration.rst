@@ -54,6 +54,11 @@ both directions, 515 ps on the observation input and 4.0 ns on APB. The
 SoC top must deliver ``clk`` with the actuator's latency minus 350 ps at
 the block's pin.
 
+The tree does not meet this yet. In the routed database of R10 the latest
+sink is at 473.5 ps at SS and the west port registers at 332.6 to
+385.6 ps, so until the tree is closed the top must take each group's
+latency from ``clock_report.txt`` rather than from the figures above.
+
 ``pclk`` is asynchronous to ``clk``. ``rst_n`` and ``presetn`` are
 asynchronous, active low, and must each be held low for at least 50 ns.
 

@@ -25,6 +25,9 @@ R07    R06 from the tree, 6 threads    detailed     --        --         --     
 R08    R06 scripts, clean checkout     sign-off     +2.3      0          -2.2    0         2      23,566, 54%
 R09    R08 placement, trunk repair     clock tree   0         0          +2.3    --        --     --
        buffers taken out
+R10    R08 fixes, clean checkout       sign-off     +18.4     0          -2.8    0         0      23,569, 54%
+R11    R10 placement, pruning until    clock tree   0         0          +2.8    --        --     --
+       done
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 Records
@@ -36,3 +39,5 @@ Records
 * R07: *Detailed routing beside another run*
 * R08: *First routed database and sign-off run*
 * R09: *Clock trunk and insertion delay*
+* R10: *Sign-off with the first round of fixes*
+* R11: *Pruning the builder's delay buffers*
