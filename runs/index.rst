@@ -30,6 +30,10 @@ R11    R10 placement, pruning until    clock tree   0         0          +2.8   
        done
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
+``signoff.csv`` holds the main figures of R10, written by
+``signoff run --record`` on its database. The ``record`` check holds every
+later run to them within 2%.
+
 Records
 -------
 

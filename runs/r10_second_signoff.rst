@@ -52,5 +52,9 @@ script in this checkout still had the clock-gate model of R08 and failed
 to build; the script of commit ``b1a8d43`` ran on R10's database and gave
 idle at 5.45% of full load. The hand-off views were written.
 
-``record`` fails until ``runs/signoff.csv`` holds the figures of a full
-run, which ``signoff run --record`` writes.
+``record`` failed because ``runs/signoff.csv`` did not exist yet. A second
+full ``signoff run --record`` on the same database wrote it, and ended with
+the same 25 passes and the same two failures, ``slack`` and ``clocks``.
+With the rows of ``signoff/pending`` in place, ``signoff run --only
+slack,clocks,record`` on the same database marks ``slack`` and ``clocks``
+OPEN and passes ``record``.

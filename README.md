@@ -4,7 +4,7 @@
 
 ![Routed layout, run R10](runs/r10_routed.png)
 
-The design is **not signed off**. `make signoff` runs end to end from a clean checkout to a routed database, a GDS and the hand-off views in about 130 minutes on 8 threads. Its last run (R10, commit `891bced`) ended `SIGNOFF FAIL` with 25 checks passed and three failed: hold at FF (-2.8 ps on 3 endpoints), clock-pin slew at TT (147 ps against 60 on 83 pins) and `record`. The project's clock targets are missed too. Each miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. `make signoff` runs end to end from a clean checkout to a routed database, a GDS and the hand-off views in about 130 minutes on 8 threads. Its last run (R10, commit `891bced`) ended `SIGNOFF FAIL` with 25 checks passed. Hold at FF (-2.8 ps on 3 endpoints) and clock-pin slew at TT (147 ps against 60 on 83 pins) failed, and so did `record`, which had no figures to compare with until a second run with `--record` wrote `runs/signoff.csv`. The project's clock targets are missed too. Each miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -39,7 +39,6 @@ The SRAM timing views are typical only, so paths through the macros, their power
 - Hold at FF misses by 2.8 ps on SRAM write data; no ECO round on the routed database has been run yet.
 - The clock tree misses skew, insertion delay, the west port-register window and the clock-pin slew. R09 and R11 trace the causes: repair buffers on the trunk, delay buffers that the builder strings ahead of SRAM gates, SRAM lead tuning that delays read-data registers, and small gated nets that the builder leaves unclustered. The trunk fix is not in the flow yet.
 - Later commits than R10's change the flow: the pruning of delay buffers runs to completion (judged on the tree alone in R11) and the power script models every clock-gate cell. No full run has been made with them.
-- `record` fails until `runs/signoff.csv` is written by a full `signoff run --record`.
 - Two mutants of the control draw survive, with the reason no port test can reach them in *Verification*.
 - The scan inputs are false paths in `func`, with a proof per scan cell (`scripts/prove_scan_in_func.sh`). The flow's own SDC, not sign-off's, leaves `scan_en` without a setup check.
 - The Booth and compressor functions are repeated in three RTL files and the APB tasks in three benches.
