@@ -23,6 +23,11 @@ four-state:
 scan-false-path:
 	scripts/prove_scan_in_func.sh
 
+# the RTL against the frozen RTL of commit 5d9ee1d, at TAPS 3
+.PHONY: equiv-frozen
+equiv-frozen:
+	scripts/equiv_frozen.sh --frozen 5d9ee1d --out build/equiv_frozen
+
 # continuous integration: the functional checks beside the flow through placement
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-functional ci-physical
@@ -73,7 +78,7 @@ place: $(STAMPS)/place.done
 # synthesis
 
 $(STAMPS)/synth.digest: FORCE
-	$(call digest,$(VERILOG_FILES) flow/synth.tcl,floorplan)
+	$(call digest,$(VERILOG_FILES) $(wildcard rtl/*.vh) flow/synth.tcl,floorplan)
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.digest
 	$(ORFS) do-yosys-canonicalize do-yosys

@@ -18,7 +18,9 @@
     "rtl/dpd_ctrl.v",
     "rtl/dpd_est.v"
   ],
-  "inc": [],
+  "inc": [
+    "."
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -50,7 +52,9 @@
       "tb/models/fakeram7_256x32.v",
       "tb/dpd_est_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "."
+    ],
     "data": [
       "tests/cases"
     ],

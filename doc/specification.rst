@@ -44,6 +44,24 @@ Wrappers                      ``dpd_sram_256x64``,  Macros, ICG cells, synchroni
 number of memory taps and so the number of LMS lanes and decimator slices.
 The update rate is one update per observation at every value.
 
+At TAPS 3 the block holds about 79,000 standard cells besides the SRAMs
+(78,785 after the flow's synthesis). The first estimate of 50,000 counted
+about 7,800 cells for a lane with its decimator slice, and was low for
+three reasons:
+
+* The flow maps no full-adder cell, so each full adder of the multipliers
+  and compressors becomes about three cells (two XOR gates and a majority
+  gate).
+* The decimator keeps a delay line of TAPS + 5 samples for each of the six
+  basis parts (768 flops at TAPS 3), with a window select into every slice.
+* Synthesis inserts 62 clock gates and maps for delay with 3,739 buffers.
+
+``make module-cells`` gives the count by module. It synthesizes the
+hierarchy with Yosys's default adders and a plain ABC mapping, so its total
+of 61,562 stays below the flow's: 16,719 cells in the decimator, 9,259 in
+the basis generator, 7,884 to 7,959 in each lane, 3,091 in the error former
+and 8,700 in the other units.
+
 Number formats
 --------------
 

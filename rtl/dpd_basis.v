@@ -12,23 +12,9 @@ module dpd_basis (
 
   // carry-save products, one row per multiplier bit, modulo 2^32
   // a signed multiplicand enters each row with its sign bit inverted, and the offsets restore the signs
-  function [63:0] compress;
-    input [31:0] w;
-    input [31:0] x;
-    input [31:0] y;
-    input [31:0] z;
-    reg   [31:0] sum1;
-    reg   [31:0] carry1;
-    reg   [31:0] sum2;
-    reg   [31:0] carry2;
-    begin
-      sum1 = w ^ x ^ y;
-      carry1 = ((w & x) | (w & y) | (x & y)) << 1;
-      sum2 = sum1 ^ carry1 ^ z;
-      carry2 = ((sum1 & carry1) | (sum1 & z) | (carry1 & z)) << 1;
-      compress = {carry2, sum2};
-    end
-  endfunction
+  localparam COMPRESS_WIDTH = 32;
+
+  `include "rtl/dpd_compress.vh"
 
   function [31:0] product_offset;
     input integer multiplier_signed;

@@ -192,20 +192,7 @@ module dpd_decim #(
     add_order5 <= phase_next[7] | phase_next[0];
   end
 
-  // radix-4 Booth digits of a tap: {two, one, negative}, eight digits each
-  function [23:0] booth;
-    input [15:0] value;
-    reg   [16:0] bits;
-    integer d;
-    begin
-      bits = {value, 1'b0};
-      for (d = 0; d < 8; d = d + 1) begin
-        booth[d] = bits[2*d+2];
-        booth[8+d] = bits[2*d+1] ^ bits[2*d];
-        booth[16+d] = (bits[2*d+2] & ~bits[2*d+1] & ~bits[2*d]) | (~bits[2*d+2] & bits[2*d+1] & bits[2*d]);
-      end
-    end
-  endfunction
+  `include "rtl/dpd_booth.vh"
 
   // filter taps of the pairs in the carry-save stage
   reg [23:0] tap_a;
@@ -253,23 +240,9 @@ module dpd_decim #(
   // carry-save products, one row per Booth digit of the tap
   // a row holds its signed multiple with the sign bit inverted, and OFFSET restores the signs
   // the +1 of a negative digit sits below the next row, and that of the top digit goes on separately
-  function [69:0] compress;
-    input [34:0] w;
-    input [34:0] x;
-    input [34:0] y;
-    input [34:0] z;
-    reg   [34:0] sum1;
-    reg   [34:0] carry1;
-    reg   [34:0] sum2;
-    reg   [34:0] carry2;
-    begin
-      sum1 = w ^ x ^ y;
-      carry1 = ((w & x) | (w & y) | (x & y)) << 1;
-      sum2 = sum1 ^ carry1 ^ z;
-      carry2 = ((sum1 & carry1) | (sum1 & z) | (carry1 & z)) << 1;
-      compress = {carry2, sum2};
-    end
-  endfunction
+  localparam COMPRESS_WIDTH = 35;
+
+  `include "rtl/dpd_compress.vh"
 
   function [34:0] product_offset;
     input integer unused;

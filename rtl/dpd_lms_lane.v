@@ -64,20 +64,7 @@ module dpd_lms_lane #(
   wire [23:0] coef_sel_i = coef_i[24*mul_order +: 24];
   wire [23:0] coef_sel_q = coef_q[24*mul_order +: 24];
 
-  // radix-4 Booth digits of the multiplier: {two, one, negative}, eight digits each
-  function [23:0] booth;
-    input [15:0] value;
-    reg   [16:0] bits;
-    integer d;
-    begin
-      bits = {value, 1'b0};
-      for (d = 0; d < 8; d = d + 1) begin
-        booth[d] = bits[2*d+2];
-        booth[8+d] = bits[2*d+1] ^ bits[2*d];
-        booth[16+d] = (bits[2*d+2] & ~bits[2*d+1] & ~bits[2*d]) | (~bits[2*d+2] & bits[2*d+1] & bits[2*d]);
-      end
-    end
-  endfunction
+  `include "rtl/dpd_booth.vh"
 
   reg  [23:0] op_a_i;
   reg  [23:0] op_a_q;
@@ -103,23 +90,9 @@ module dpd_lms_lane #(
   // carry-save products, one row per Booth digit
   // a row holds its signed multiple with the sign bit inverted, and OFFSET restores the signs
   // the +1 of a negative digit sits below the next row, and that of the top digit goes on separately
-  function [81:0] compress;
-    input [40:0] w;
-    input [40:0] x;
-    input [40:0] y;
-    input [40:0] z;
-    reg   [40:0] sum1;
-    reg   [40:0] carry1;
-    reg   [40:0] sum2;
-    reg   [40:0] carry2;
-    begin
-      sum1 = w ^ x ^ y;
-      carry1 = ((w & x) | (w & y) | (x & y)) << 1;
-      sum2 = sum1 ^ carry1 ^ z;
-      carry2 = ((sum1 & carry1) | (sum1 & z) | (carry1 & z)) << 1;
-      compress = {carry2, sum2};
-    end
-  endfunction
+  localparam COMPRESS_WIDTH = 41;
+
+  `include "rtl/dpd_compress.vh"
 
   function [40:0] product_offset;
     input integer unused;

@@ -28,6 +28,8 @@ R09    R08 placement, trunk repair     clock tree   0         0          +2.3   
 R10    R08 fixes, clean checkout       sign-off     +18.4     0          -2.8    0         0      23,569, 54%
 R11    R10 placement, pruning until    clock tree   0         0          +2.8    --        --     --
        done
+R12    shared Booth and compressor     synthesis,   --        --         --      --        --     22,159 (78,805 cells)
+       functions, equal to 5d9ee1d     equivalence
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 ``signoff.csv`` holds the main figures of R10, written by
@@ -45,3 +47,4 @@ Records
 * R09: *Clock trunk and insertion delay*
 * R10: *Sign-off with the first round of fixes*
 * R11: *Pruning the builder's delay buffers*
+* R12: *Shared Booth and compressor functions*

@@ -61,31 +61,7 @@ module dpd_est_tb;
   logic [7:0]  scan_in = 8'd0;
   wire  [7:0]  scan_out;
 
-  dpd_est dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .ref_valid(ref_valid),
-    .ref_data(ref_data),
-    .obs_valid(obs_valid),
-    .obs_data(obs_data),
-    .coef_valid(coef_valid),
-    .coef_ready(coef_ready),
-    .coef_data(coef_data),
-    .pclk(pclk),
-    .presetn(presetn),
-    .psel(psel),
-    .penable(penable),
-    .pwrite(pwrite),
-    .paddr(paddr),
-    .pwdata(pwdata),
-    .prdata(prdata),
-    .pready(pready),
-    .pslverr(pslverr),
-    .irq(irq),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "tb/dpd_est_dut.svh"
 
   // messages
 

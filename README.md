@@ -20,7 +20,7 @@ Figures are from R10 (commit `891bced`) unless the row says otherwise. Timing, p
 | Hold | 0 ps at FF | -2.8 ps on 2 endpoints in `func`, 3 in `shift`: missed | R10 |
 | LMS update rate | `cycles_per_update` at most 8.005 | 8.000 | R10 (bench `workload`) |
 | Outline | 1.6:1, long side east-west, 52% at the start | 264.384 x 165.240 um, 52.55% at floorplan, 54.0% routed | R10 |
-| Cell count | about 50,000 planned | 78,785 at synthesis, 82,749 placed | R10 |
+| Cell count | about 79,000 at TAPS 3 (the first estimate of 50,000 took a full adder as one cell where the flow maps three, and left out the decimator's delay line, clock gates and buffers) | 78,785 at synthesis, 82,749 placed | R10, R12 |
 | Core-clock skew | 80 ps at SS | 145.9 ps (95.7 ps in R08): missed | R10 |
 | Insertion delay | 350 ps at SS, root gates included | latest sink 473.5 ps (403.0 ps in R08): missed | R10 |
 | West port registers | 320 to 350 ps at SS | 332.6 to 385.6 ps: missed | R10 |
@@ -41,7 +41,6 @@ The SRAM timing views are typical only, so paths through the macros, their power
 - Later commits than R10's change the flow: the pruning of delay buffers runs to completion (judged on the tree alone in R11) and the power script models every clock-gate cell. No full run has been made with them.
 - Two mutants of the control draw survive, with the reason no port test can reach them in *Verification*.
 - The scan inputs are false paths in `func`, with a proof per scan cell (`scripts/prove_scan_in_func.sh`). The flow's own SDC, not sign-off's, leaves `scan_en` without a setup check.
-- The Booth and compressor functions are repeated in three RTL files and the APB tasks in three benches.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
