@@ -3,19 +3,32 @@
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-                                -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 40 -sink_clustering_max_diameter 60
-export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_L
-export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_L
-export CLOCK_SLEW_PS          = 60
-export CLOCK_WIRE_MAX_UM      = 80
-export CLOCK_SPLIT_LOADS      = 20
-export CLOCK_REPAIR_BUFFER    = BUFx12_ASAP7_75t_L
-export CLOCK_INSERTION_PS     = 350
-export CLOCK_SKEW_PS          = 80
-export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_L
-export SRAM_DELAY_BUFFER      = BUFx2_ASAP7_75t_L
+# The tree is built by script, in SLVT cells: with LVT the stages alone add up to 306 to 352 ps at SS.
+export CLOCK_TRUNK_BUFFER        = BUFx24_ASAP7_75t_SL
+export CLOCK_ROOT_GATE           = ICGx4_ASAP7_75t_SL
+export CLOCK_ALWAYS_ON_BUFFER    = BUFx4f_ASAP7_75t_SL
+export CLOCK_DISTRIBUTION_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_REGION_BUFFER       = BUFx16f_ASAP7_75t_SL
+export CLOCK_REGION_LOADS        = 8
+export CLOCK_DISTRIBUTION_LOADS  = 4
+export CLOCK_GATE                = ICGx4_ASAP7_75t_SL
+export CLOCK_DRIVER_BUFFER       = BUFx6f_ASAP7_75t_SL
+export CLOCK_SRAM_GATE           = ICGx8DC_ASAP7_75t_SL
+export CLOCK_LEAF_BUFFER         = BUFx4f_ASAP7_75t_SL
+export CLOCK_LEAF_LOADS          = 20
+export CLOCK_LEAF_SPAN_UM        = 30
+export CLOCK_GROUP_LEAVES        = 6
+export CLOCK_GROUP_SPAN_UM       = 50
+export CLOCK_SLEW_PS             = 60
+export CLOCK_BUILD_SLEW_PS       = 55
+export CLOCK_SRAM_LEAD_PS        = 30
+export CLOCK_PAD_BUFFER          = BUFx2_ASAP7_75t_R
+export CLOCK_PAD_PS              = 10
+export CLOCK_TRUNK_PAD_CELLS     = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export CLOCK_INSERTION_PS        = 350
+export CLOCK_INSERTION_MARGIN_PS = 5
+export CLOCK_PORT_WINDOW_PS      = 25
+export CLOCK_SKEW_PS             = 80
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL  = flow/route_pre_global.tcl
@@ -26,3 +39,8 @@ export PRE_FINAL_REPORT_TCL  = flow/final_pre_report.tcl
 export POST_FINAL_REPORT_TCL = flow/final_post_report.tcl
 # the fakeram macros have no layout and stay as references in the GDS
 export GDS_ALLOW_EMPTY       = fakeram.*
+
+# hold ECO
+# Sign-off's parasitics already carry the 10 ps of hold uncertainty and 5% OCV of the SDC, so this
+# margin covers only the nets that the ECO routes again.
+export ECO_HOLD_MARGIN = 10
