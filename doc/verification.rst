@@ -46,6 +46,11 @@ Run                      Checks                                                 
 seeds)                   together mid-capture.
 =======================  ==============================================================  ==================
 
+The top-level, four-state and scan shift benches take the ``dpd_est``
+instance from ``tb/dpd_est_dut.svh``. Includes, in the benches and in the
+RTL, are named from the root of the checkout, from which every simulation
+runs.
+
 Coverage and mutants
 --------------------
 
@@ -83,6 +88,45 @@ register write and read and a coefficient transfer. The patch
 ``coef_valid`` flop, and the script fails on a copy of the RTL with it
 applied.
 
+Equivalence with the frozen RTL
+-------------------------------
+
+An RTL change after the freeze that is not meant to change the function
+is proved equivalent to the RTL of commit ``5d9ee1d``.
+``make equiv-frozen`` runs ``scripts/equiv_frozen.sh``, which takes the
+frozen files with ``git show`` and elaborates both sides at TAPS 3 with the
+flow's reader (``--reader slang`` selects ``read_slang``). Each side is
+flattened, the SRAM macros and clock-gate cells become ports, and
+asynchronous resets become synchronous. Wires and registers of the same
+name are paired, and ``equiv_simple`` proves each pair from its own cone
+with the other pairs cut, using Yosys's SAT solver. A renamed or retimed
+register therefore fails. The script fails on any pair left unproven, on
+a Yosys error and when nothing is paired. The patch
+``tests/cases/equiv_booth_digit.patch`` inverts one literal of the Booth
+recoder, and the script fails on a copy of the RTL with it applied (448
+pairs unproven).
+
+Hold and setup ECO
+------------------
+
+Sign-off judges the ECO's database, not the routed one. ``make signoff``
+first has ``signoff run --only parasitics`` extract the routed database
+of the ``base`` variant. ``flow/eco_hold.tcl`` then reads that database
+with the flow's SDC, the SS parasitics at the slow corner and the FF
+parasitics at the fast one. It repairs hold at FF to ``ECO_HOLD_MARGIN``
+(10 ps) and setup at SS where it is negative. New and resized cells are
+legalized with every other cell locked, the nets they touch are routed
+again and the fill is placed again. The script prints the worst slack and
+the failing endpoints before the repair, after it and after a fresh
+extraction of the new routing, with the hold buffers and their share of
+cell area. A router marker or an antenna violation left at the end stops
+the flow. The database becomes ``6_1_fill.odb`` of the ``eco`` variant,
+from which ORFS writes the final report, netlist, SPEF and GDS, and the
+command, the scripts below and the hand-off views all read that variant.
+With nothing to repair, the routed database is copied unchanged. The
+flow's SDC leaves ``scan_en`` free, so the script's figures cover the
+paths of both modes at once, and sign-off gives them by mode.
+
 Targets measured by the project's scripts
 -----------------------------------------
 
@@ -102,6 +146,7 @@ Skew over every flop and SRAM clock pin on clk     at most 80 ps       ``scripts
 Insertion delay of the latest sink                 at most 350 ps      ``scripts/clock_report.tcl``
 West-edge port registers (``ref_*``, ``coef_*``)   320 to 350 ps       ``scripts/clock_report.tcl``
 Port registers from their mean, SS, TT and FF      at most 30 ps       ``scripts/clock_report.tcl``
+Slew at every clock-tree pin, SS, TT and FF        at most 60 ps       ``scripts/clock_tree_slew.sh``
 Hold-buffer area over standard-cell area           under 10%           ``scripts/target_checks.tcl``
 SLVT cells over standard cells, by count           at most 28%         ``scripts/target_checks.tcl``
 Utilization at floorplan                           52% within 1 point  ``scripts/target_checks.tcl``

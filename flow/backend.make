@@ -1,10 +1,16 @@
-# back end: clock tree, routing, final layout, hand-off views and sign-off
+# back end: clock tree, routing, final layout, hold ECO, hand-off views and sign-off
 # Each stage reruns when its scripts, its section of flow/backend.mk or the stage before it change.
 
-CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_clock.tcl flow/cts_post.tcl
+CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_clock.tcl flow/clock_tree.tcl flow/cts_post.tcl
 ROUTE_SCRIPTS := flow/route_pre_global.tcl flow/route_post_global.tcl
 FINAL_SCRIPTS := flow/final_pre_report.tcl flow/final_post_report.tcl
+ECO_SCRIPTS   := flow/eco_hold.tcl
 VIEWS         := build/views
+
+ECO_RESULTS    := $(FLOW_BUILD)/results/asap7/dpd_est/eco
+ECO_LOGS       := $(FLOW_BUILD)/logs/asap7/dpd_est/eco
+ORFS_ECO       := $(ORFS) FLOW_VARIANT=eco
+ROUTED_SIGNOFF := build/signoff/routed
 
 define backend_digest
 @mkdir -p $(@D)
@@ -12,11 +18,12 @@ define backend_digest
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cts route final views signoff
+.PHONY: cts route final eco views signoff
 
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
+eco: $(STAMPS)/eco.done
 views: $(STAMPS)/views.done
 
 # clock tree
@@ -26,7 +33,7 @@ $(STAMPS)/cts.digest: $(STAMPS)/place.done FORCE
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.digest
 	$(ORFS) do-cts
-	grep -E "^(clock tree slow|SRAM lead|trunk padding)" $(LOGS)/4_1_cts.log
+	grep -E "^(clock tree|clock branches slow|SRAM lead slow: [0-9]|port registers|trunk padding)" $(LOGS)/4_1_cts.log
 	touch $@
 
 # routing: detailed routing starts only when global routing ends with no overflow
@@ -42,49 +49,76 @@ $(STAMPS)/route.done: $(STAMPS)/route.digest
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# final report, GDS
+# final report of the routed database
+# Its GDS is not streamed: the hand-off and sign-off use the ECO's.
 
 $(STAMPS)/final.digest: $(STAMPS)/route.done FORCE
-	$(call backend_digest,$(STAMPS)/route.digest $(FINAL_SCRIPTS),final report and layout,end)
+	$(call backend_digest,$(STAMPS)/route.digest $(FINAL_SCRIPTS),final report and layout,hold ECO)
 
 $(STAMPS)/final.done: $(STAMPS)/final.digest
 	$(ORFS) do-finish
-	$(ORFS) do-gds
+	touch $@
+
+# hold and setup ECO, in its own variant
+# Sign-off extracts the routed database, and the ECO repairs it on those parasitics. Its database
+# takes the place of 6_1_fill.odb in the variant, whose final report and GDS are then made as usual.
+# The variant also gets the netlist, chains and logs of the stages before it, which sign-off and
+# the target checks read.
+
+$(STAMPS)/eco.digest: $(STAMPS)/final.done FORCE
+	$(call backend_digest,$(STAMPS)/final.digest $(ECO_SCRIPTS),hold ECO,end)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.digest
+	signoff run signoff/dpd_est.toml -D results=$(RESULTS) --only parasitics --out $(ROUTED_SIGNOFF) -j $(NUM_CORES)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(LOGS)/[1-5]_*.log $(ECO_LOGS)/
+	ECO_SOURCE=$(RESULTS) ECO_PARASITICS=$(ROUTED_SIGNOFF)/parasitics \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
 	touch $@
 
 # hand-off views
 # The SDC of each mode is written first, since the timing models are written from the
 # functional one. Each view is its own openroad session.
 
-$(STAMPS)/views.done: $(STAMPS)/final.done flow/views.tcl flow/west_pins.tcl scripts/clock_report.tcl $(SDC_FILES)
+$(STAMPS)/views.done: $(STAMPS)/eco.done flow/views.tcl flow/west_pins.tcl scripts/clock_report.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dpd_est.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/dpd_est.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dpd_est.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/dpd_est.v
 	for view in func shift abstract SS TT FF; do \
-	  VIEW=$$view VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$view || exit 1; \
+	  VIEW=$$view VIEWS_DIR=$(VIEWS) $(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$view || exit 1; \
 	done
-	PIN_ORDER_ODB=$(RESULTS)/6_final.odb PIN_ORDER_FILE=$(VIEWS)/west_pins.txt openroad -exit -no_init flow/west_pins.tcl
+	PIN_ORDER_ODB=$(ECO_RESULTS)/6_final.odb PIN_ORDER_FILE=$(VIEWS)/west_pins.txt openroad -exit -no_init flow/west_pins.tcl
 	@# the clock targets are judged by make signoff; a miss still leaves the report as the view
 	rm -f $(VIEWS)/clock_report.txt
-	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT=$(VIEWS)/clock_report.txt \
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_REPORT=$(VIEWS)/clock_report.txt \
 	  CLOCK_WORK=$(VIEWS)/clock_work CLOCK_THREADS=$(NUM_CORES) openroad -exit -no_init scripts/clock_report.tcl || \
 	  test -s $(VIEWS)/clock_report.txt
 	touch $@
 
-# sign-off: the layout, the command, then the project's own checks
+# sign-off: the ECO's layout, the command, then the project's own checks
 # Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
 
-signoff: final
+signoff: eco
 	@failed=""; \
-	signoff run signoff/dpd_est.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || failed="$$failed signoff"; \
-	scripts/sim_scan_shift.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt || failed="$$failed scan_shift"; \
-	scripts/sim_four_state.sh --netlist $(RESULTS)/6_final.v || failed="$$failed four_state"; \
-	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT=build/checks/clock_report.txt \
+	signoff run signoff/dpd_est.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || failed="$$failed signoff"; \
+	scripts/sim_scan_shift.sh --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt || failed="$$failed scan_shift"; \
+	scripts/sim_four_state.sh --netlist $(ECO_RESULTS)/6_final.v || failed="$$failed four_state"; \
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_REPORT=build/checks/clock_report.txt \
 	  CLOCK_THREADS=$(NUM_CORES) openroad -exit -no_init scripts/clock_report.tcl || failed="$$failed clock_report"; \
-	TARGET_ODB=$(RESULTS)/6_final.odb TARGET_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb TARGET_LOGS=$(LOGS) \
+	SLEW_ODB=$(ECO_RESULTS)/6_final.odb SLEW_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SLEW_SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
+	  SLEW_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef SLEW_REPORT=build/checks/clock_tree_slew.txt SLEW_THREADS=$(NUM_CORES) \
+	  scripts/clock_tree_slew.sh || failed="$$failed clock_tree_slew"; \
+	TARGET_ODB=$(ECO_RESULTS)/6_final.odb TARGET_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb TARGET_LOGS=$(ECO_LOGS) \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/target_checks.tcl || failed="$$failed target_checks"; \
-	scripts/power_windows.sh --odb $(RESULTS)/6_final.odb --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef \
+	scripts/power_windows.sh --odb $(ECO_RESULTS)/6_final.odb --netlist $(ECO_RESULTS)/6_final.v --spef $(ECO_RESULTS)/6_final.spef \
 	  --threads $(NUM_CORES) || failed="$$failed power_windows"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -1,0 +1,183 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+read_sdc $::env(ECO_SOURCE)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set target $::env(RESULTS_DIR)/6_1_fill.odb
+set started [clock seconds]
+
+# sign-off's parasitics, one file for each corner
+read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+
+# Path ends live only until the next search, so each figure is read at once.
+proc report_endpoints {stage} {
+  foreach {check delay corner} {hold min fast setup max slow} {
+    set scene [get_scenes $corner]
+    set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack]
+    set failing [lmap end [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+                             -group_path_count 10000000 -endpoint_path_count 1] {
+      format "%s %.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    }]
+    puts [format "eco %s: %s at %s, worst slack %.2f ps, %d endpoints failing" $stage $check $corner $worst [llength $failing]]
+    foreach line $failing {
+      puts "  $line"
+    }
+    dict set ::worst $check $worst
+  }
+}
+
+proc signal_nets {} {
+  lmap net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }
+}
+
+# each signal net with its pins, to find the nets that the repair rewires
+proc net_pins {} {
+  set pins {}
+  foreach net [signal_nets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+  return $pins
+}
+
+report_endpoints routed
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[dict get $::worst hold] >= $hold_margin && [dict get $::worst setup] >= 0} {
+  puts "eco: nothing to repair, the routed database is copied"
+  file copy -force $::env(ECO_SOURCE)/6_final.odb $target
+  exit
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+
+# repair
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+if {[dict get $::worst setup] < 0} {
+  repair_timing -setup -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# new and resized cells
+set changed {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+    lappend added $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $added] cells added, [expr {[llength $changed] - [llength $added]}] resized"
+if {![llength $changed]} {
+  puts "eco: the repair changed no cell, the routed database is copied"
+  file copy -force $::env(ECO_SOURCE)/6_final.odb $target
+  exit
+}
+report_endpoints repaired
+
+# Only the new and resized cells may move: the others are locked for the legalizer and placed again after.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again: those rewired by the repair, and every net of a new or resized cell
+set rerouted {}
+set pins_after [net_pins]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set rerouted $name 1
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $rerouted] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $rerouted] nets routed again"
+
+# routing
+global_route -end_incremental
+set markers $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+detailed_route -output_drc $markers -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# A marker or an antenna violation left by the router stops the flow here.
+if {![file exists $markers]} {
+  error "eco: the router wrote no marker report"
+}
+set stream [open $markers]
+set marker_count [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+puts "eco: $marker_count router markers, $antenna_count antenna violations"
+if {$marker_count || $antenna_count} {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  error "eco: routing is not clean"
+}
+
+# The database is written ahead of the extraction, which drops the router's patches.
+write_db $target
+
+# routed result, extracted with the same rules as sign-off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/6_0_eco.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_endpoints routed_again
+file delete $spef
+
+# hold buffers
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(DECAP|FILLER)} [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "eco: %d hold buffers in the design, %.2f%% of standard-cell area; %d cells added here, %d s" \
+        $hold_count [expr {100.0 * $hold_area / $cell_area}] [llength $added] [expr {[clock seconds] - $started}]]
