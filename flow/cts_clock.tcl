@@ -214,8 +214,10 @@ proc free_point {x y} {
   return [list $x $y]
 }
 
+# A net takes its driver's name with _net added, since a written netlist cannot hold a wire and a
+# cell of one name.
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
