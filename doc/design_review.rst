@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 readers who had no part in it, working concrete cases through it. A second
-reading of the plan added the cases DR-18 to DR-20. Each finding below has
+reading of the plan added the cases DR-18 to DR-20. After the first full
+pass the clock plan was changed to a tree balanced by construction, and a
+reading of that change, costed from the kit's SS, TT and FF tables, found
+DR-21 to DR-25. Each finding below has
 its fix and the test or run that covers it. The bench runs are those of
 the top-level testbench (``+test=NAME``).
 
@@ -188,3 +191,59 @@ the top-level testbench (``+test=NAME``).
      - Bench ``reset_run`` (two seeds): ``presetn`` alone and ``rst_n``
        alone mid-estimation, each followed by status checks and a new
        start.
+   * - DR-21
+     - The leaf level was left to the tool's builder, which clusters no
+       sinks on a net of 200 or fewer. An 80-flop gated net hung on one
+       ``BUFx4f`` with 77 to 121 ps of slew at SS, against 35 ps on an
+       8-flop net, and the 41 ps between them used the whole flop spread.
+     - Serious
+     - The leaf level is scripted. Every gated net, and every group of
+       ungated flops, gets exactly one level of leaf buffers of at most 20
+       flops within 30 um. A gate with more than 6 leaf buffers is cloned.
+       The builder is not run, and the tree's cells are fixed in place.
+     - Run R13 (tree only, R10's placement): arrival table by branch and
+       region, drivers by number of leaf buffers (1 to 6), clock-pin slew
+       at most 48.7 ps at SS. The full run's slew check at every tree pin.
+   * - DR-22
+     - The stage budget of 250 ps was 55 to 100 ps short. Costed from the
+       tables in LVT, trunk, root gate, three distribution stages, leaf
+       gate, leaf buffer and wire add up to 306 to 352 ps at SS before any
+       padding, and padding can only add.
+     - Serious
+     - Stages costed from the tables and built in SLVT. The build target
+       is a latest sink at or under 350 ps before padding, and the trunk
+       is padded last by what remains.
+     - Stage table in the specification (section "Clock tree"). R13: latest
+       sink 322.1 ps at SS before padding, 340.8 ps after. SLVT share and
+       idle power of the full run.
+   * - DR-23
+     - An ``ICGx4`` LVT SRAM gate drives the 25 fF SRAM clock pin with
+       83.5 ps of slew at SS. A gate strong enough for the pin is also
+       faster than a flop's gate and leaf buffer, so the SRAM pin leads its
+       writers by 34 to 52 ps.
+     - Serious
+     - SRAM gates are ``ICGx8DC``, beside their macros, with a buffer of
+       their own one level up, sized and padded toward a 30 ps lead on the
+       registers that write the SRAM.
+     - R13: SRAM leads 17.5 to 33.9 ps at SS. The full run's clock report
+       (lead per SRAM at SS, SRAM pin slew at SS, TT and FF).
+   * - DR-24
+     - The control state machine, the synchronizers and the gate-enable
+       flops run with every root gate closed, but had no branch of their
+       own. Hung from the trunk they arrive at 55 to 75 ps against 310 to
+       350 ps for the rest.
+     - Minor
+     - An always-on branch beside the root gates, behind a buffer of about
+       a root gate's delay, with its own distribution.
+     - R13: arrival table rows ``aon``. The full run's clock report row
+       "clk, before any gate" at SS, TT and FF.
+   * - DR-25
+     - The flow's tree stage calls the builder with long-wire repair
+       unless the call is replaced, which puts back the trunk repair
+       buffers that cost 48 ps in R09.
+     - Minor
+     - The tree hook builds the tree and replaces the builder's command
+       for the rest of the stage.
+     - Tree log of R13 and of the full run: "built by flow/clock_tree.tcl,
+       builder not run", and only ``clock_trunk`` and its pad between the
+       pin and the root gates.

@@ -615,7 +615,13 @@ the control state machine, the synchronizers, the word counter and the gate
 enables see the clock.
 
 Every clock gate is a ``dpd_clock_gate`` around the kit's
-``ICGx1_ASAP7_75t_R``, whose test enable is ``scan_en``.
+``ICGx1_ASAP7_75t_R``, whose test enable is ``scan_en``, and synthesis maps
+its own gates to the same cell. The layout holds other sizes of the same
+cell: the clock tree stage swaps each gate for the SLVT size that its load
+needs (``ICGx4`` at the roots, ``ICGx2`` to ``ICGx5`` for the gates of
+flops, ``ICGx8DC`` for the SRAMs), and clones gates whose flops are spread
+too far for one gate (see "Clock tree"). The function is the same, so the
+RTL keeps one wrapper.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -746,21 +752,77 @@ workload's power.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the north centre and is buffered once to the die
-centre, where the root gates ``cap``, ``est`` and ``mem`` sit. The tree is
-built from the gates outward with M5 and M6 for trunks and LVT buffers.
-The SRAM clock pins hang below ``mem`` and their own gates on the register
-tree, not on a separate macro tree, and arrive 20 to 40 ps earlier at SS
-than the flops that write them. The SRAM view's 50 ps hold requirement on
-its inputs then costs about one hold buffer per SRAM input, about 1.4% of
-the cell area. All flops and SRAM clock pins stay within 80 ps of each
-other at SS.
+The tree is built by ``flow/clock_tree.tcl`` in the flow's tree stage, in
+place of the tool's builder, and is balanced by construction. Every flop
+sits the same number of stages below the ``clk`` pin, every stage is
+placed at a position fixed by the floorplan, and no net of the tree
+reaches further than about 66 um, because an ASAP7 M5 wire (19 ohm and
+0.17 fF per um) that long already adds 10 ps and most of the slew. The
+stages are SLVT cells: costed with LVT cells from the kit's tables the same
+stages came to 306 to 352 ps at SS before any padding, which leaves no
+room under the 350 ps insertion delay.
+
+The table gives the stages from the ``clk`` pin to a flop, with the delays
+at SS of the tree built on the placement of run R10 (run R13, flow's
+estimate with M5 wires).
+
+=====================  ==========================  ===================================  ===============
+Stage                  Cell                        Placed at                            Delay at SS
+=====================  ==========================  ===================================  ===============
+Port and trunk wire    (driven by ``BUFx2``)       ``clk`` pin, north centre            20 ps
+Trunk pad              ``BUFx2`` (SLVT)            beside the trunk buffer              25 ps
+Trunk                  ``BUFx24``                  a third of the way to the centre     24 + 11 ps wire
+Root gate              ``ICGx4`` (``cap``,         die centre                           22 ps
+                       ``est``, ``mem``), or the
+                       always-on ``BUFx4f``
+Centre                 ``BUFx24``                  beside its root                      25 + 11 ps wire
+Half                   ``BUFx24``                  centre of the west or east half      30 + 6 ps wire
+Quadrant               ``BUFx24``                  centre of the quadrant               28 + 11 ps wire
+Region                 ``BUFx12`` to ``BUFx24``    centre of one of 16 regions          29 + 2 to 5 ps
+Driver                 clock gate ``ICGx2`` to     centroid of its leaf buffers         21 to 27 ps
+                       ``ICGx5``, a clone, or a
+                       ``BUFx2`` to ``BUFx8`` for
+                       ungated flops
+Leaf                   ``BUFx2`` to ``BUFx6f``     centroid of at most 20 flops         27 to 35 ps
+=====================  ==========================  ===================================  ===============
+
+Each branch below a root gate, and the always-on branch of the control
+state machine, the synchronizers and the gate-enable flops, has its own
+centre, half, quadrant and region buffers, created only where the branch
+has drivers. A region with more than 8 drivers, and a quadrant or half
+with more than 4 buffers below it, gets a second buffer at the same place.
+Every synthesis gate drives exactly one level of leaf buffers, each with
+at most 20 flops within 30 um. A gate with more than 6 leaf buffers, or
+with leaf buffers more than 50 um apart, is cloned (same enable and test
+enable), so that each copy drives one group. Ungated flops are grouped the
+same way behind a buffer of about a gate's delay. After placement the
+cells are sized level by level from the leaves up, toward the level's
+common stage delay, with the slew at every tree pin held under 55 ps at SS
+(the limit is 60 ps). The tree's cells are then fixed in place.
+
+Each SRAM gate is an ``ICGx8DC`` beside its macro's clock pin, because the
+pin is 25 fF and a smaller gate leaves more than 60 ps of slew at SS. The
+SRAM gates of one facing pair hang from a buffer among them, one level
+higher than the flops' region buffers, and that buffer is sized and, if
+still early, padded with an RVT ``BUFx2`` until the SRAM clock pins arrive
+30 ps (20 to 40 ps) before the mean of the registers that write them. The
+SRAM view's 50 ps hold requirement on its inputs then costs about one hold
+buffer per SRAM input.
+
+The latest sink before padding comes to 322 ps at SS on R10's placement.
+The drivers of port registers that arrive more than 25 ps before the
+latest sink are padded at their input, and the trunk is padded last, with
+the slowest pad that keeps the latest sink at or under 345 ps. Of the
+80 ps of skew, the SRAM lead takes up to 40 ps and the spread of the
+flops the rest.
 
 The insertion delay, root gates included, is 350 ps at SS to match the
 actuator. The west-edge port registers arrive between 320 and 350 ps, no
-sink arrives later than 350 ps, and a tree that comes in short is padded
-at the trunk. The registers on every port path lie within 30 ps of their
-mean arrival at SS, TT and FF.
+sink arrives later than 350 ps, and the registers on every port path lie
+within 30 ps of their mean arrival at SS, TT and FF.
+
+``pclk`` gets a trunk buffer at its pin, and its flops the same drivers
+and leaf buffers. It has no skew target of its own.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -787,9 +849,9 @@ Threshold plan
 ~~~~~~~~~~~~~~
 
 Leakage at SS and 100 C is not gated, so the threshold mix is part of the
-idle budget. Flops and most logic are RVT, the clock tree and
-near-critical paths LVT, and SLVT is used only where timing repair needs
-it. Synthesis maps no SLVT cell. The limit is 28% of the cells.
+idle budget. Flops and most logic are RVT, near-critical paths LVT, and
+SLVT is used in the clock tree, whose stages are too slow in LVT for the
+insertion delay, and where timing repair needs it. Synthesis maps no SLVT cell. The limit is 28% of the cells.
 
 Targets
 ~~~~~~~

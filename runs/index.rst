@@ -30,6 +30,8 @@ R11    R10 placement, pruning until    clock tree   0         0          +2.8   
        done
 R12    shared Booth and compressor     synthesis,   --        --         --      --        --     22,159 (78,805 cells)
        functions, equal to 5d9ee1d     equivalence
+R13    R10 placement, scripted         clock tree   --        --         --      --        --     --
+       clock tree, tree only
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 ``signoff.csv`` holds the main figures of R10, written by
@@ -48,3 +50,4 @@ Records
 * R10: *Sign-off with the first round of fixes*
 * R11: *Pruning the builder's delay buffers*
 * R12: *Shared Booth and compressor functions*
+* R13: *Scripted clock tree*
