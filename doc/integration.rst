@@ -1,73 +1,182 @@
 Integration notes
 =================
 
-``dpd_est`` is placed beside the actuator, with its west edge abutting the
-actuator's reference tap and coefficient input. Two instances serve the
-eight transmit chains of the radio unit, each time-shared over four chains
-by software through ``CHAIN``.
+``dpd_est`` is one flat ASAP7 block of 264.384 x 165.240 um, placed beside
+the actuator with its west edge abutting the actuator's reference tap and
+coefficient input. Two instances serve the eight transmit chains of the
+radio unit, each time-shared over four chains by software through
+``CHAIN``. The ports and registers are given in *DPD coefficient estimator
+interface*.
+
+The block is not signed off. The figures below are those of run R10, the
+last full build with hand-off views, unless a row says otherwise. The clock
+tree is being rebuilt, so every clock figure will change with the next
+full run.
 
 Hand-off views
 --------------
 
-``make views`` builds the views below from the routed database into
-``build/views/``. Each is written by the flow, never edited by hand.
+``make views`` builds the views below from the final database, the routed
+layout after the hold ECO, into ``build/views/``. Each is written by the
+flow, never edited by hand.
 
 ==========================  ==================================================
 View                        Contents
 ==========================  ==================================================
-``dpd_est.gds``             Routed layout, macros as references
+``dpd_est.gds``             Routed layout, SRAMs as references only
 ``dpd_est.lef``             Abstract with pins, obstructions on M1 to M7
 ``dpd_est_<corner>.lib``    Timing model at SS, TT and FF, one session each
 ``dpd_est.v``               Final netlist with scan
 ``dpd_est_<corner>.spef``   Extracted parasitics
 ``dpd_est_func.sdc``        Functional-mode constraints as used at sign-off
 ``dpd_est_shift.sdc``       Scan-shift constraints
-``west_pins.txt``           West-edge pin order, south to north
+``west_pins.txt``           West-edge pin order, south to north, with each
+                            pin's centre y in um
 ``clock_report.txt``        Insertion delay per SRAM, gated branch and port
                             register group at SS, TT and FF
 ==========================  ==================================================
 
-The timing views are written from a constraint file without
-``set_driving_cell``, one corner per session, so that the clock port's
-driver is not counted into every arc and the fast view keeps its own
-clock-to-output delays.
+The kit has a single extraction corner, so the three SPEF files hold the
+same parasitics. The timing models are written from the functional
+constraints without ``set_driving_cell``, one corner per session, so that
+the clock port's driver is not counted into every arc. The top adds its
+own drivers. The writer also sets the port delays, loads and OCV derates
+aside, so the models carry no OCV.
 
-West edge
----------
+``scripts/read_views.tcl`` reads the views back at one corner as the top
+would. It reads the abstract with the kit's technology LEF and checks the
+outline, the side, layer and span of every pin, the supply pins and the
+obstructions. It checks the west pin order against the actuator's and the
+abstract, the clock report's rows and the GDS's top cell and SRAM
+references. It times the corner's model in a wrapper and the routed
+layout with the corner's parasitics, and compares them bit by bit. A
+model arc that leaves the layout by more than 1 ps on an input or 3 ps on
+an output fails the check. *Reading back the hand-off views of R10*
+gives its figures on R10.
 
-The west-edge pins follow the actuator's order, south to north:
-``coef_data[35]`` to ``coef_data[0]``, ``coef_valid``, ``coef_ready``,
-``ref_valid``, ``ref_data[63]`` to ``ref_data[0]``. They lie within the
-height of the centre band, because the macros block M1 to M4 along the
-west edge of each row. ``west_pins.txt`` gives each pin's layer and
-position as placed.
+Pins
+----
+
+==========  ======================================================  =====  =====================================
+Edge        Pins                                                    Layer  Span
+==========  ======================================================  =====  =====================================
+West        ``coef_data[35]`` to ``[0]``, ``coef_valid``,           M4     y 43.0 to 122.24 um (R10: 43.020 to
+            ``coef_ready``, ``ref_valid``, ``ref_data[63]`` to             122.220 um)
+            ``[0]``, south to north
+South       ``obs_valid``, ``obs_data``                             M5     x 197.76 to 231.664 um
+North       ``clk``, ``rst_n``, APB, ``irq`` and scan               M5     x 98.88 to 165.504 um
+==========  ======================================================  =====  =====================================
+
+The west pins follow the actuator's order and lie within the centre band,
+1 um clear of the SRAM rows, because the macros block M1 to M4 along the
+west edge of each row. ``west_pins.txt`` lists them south to north with
+their centre y as placed, and the abstract's west pins match it exactly.
 
 Clocking
 --------
 
-The core clock enters at the north centre. The insertion delay to every
-sink, root gates included, is 350 ps at SS to match the actuator, and the
-west-edge port registers arrive between 320 and 350 ps. The port budgets
-of the specification count from the mean clock arrival at the port
-registers: 375 ps on the reference tap, 425 ps on the coefficient port in
-both directions, 515 ps on the observation input and 4.0 ns on APB. The
-SoC top must deliver ``clk`` with the actuator's latency minus 350 ps at
-the block's pin.
+The core clock enters at the north centre. The port budgets of the
+specification count from the mean clock arrival at the block's registers
+on that clock, the SRAM clock pins aside. The constraints take the
+register nearest that mean as the reference of every port delay
+(``-reference_pin``). The block's insertion delay, root gates included,
+is planned at 350 ps at SS to match the actuator.
 
-The tree does not meet this yet. In the routed database of R10 the latest
-sink is at 473.5 ps at SS and the west port registers at 332.6 to
-385.6 ps, so until the tree is closed the top must take each group's
-latency from ``clock_report.txt`` rather than from the figures above.
+The top must deliver ``clk`` at the block's pin with the actuator's clock
+latency at its port registers less the block's mean arrival, at each
+corner. With both blocks at 350 ps the two clock pins are balanced. In
+R10 the block's pin must see ``clk`` 343.7 ps ahead of the actuator's port
+registers at SS. R10's figures are below, and they miss the plan: the latest sink is at 473.5 ps
+at SS against 350 ps, and the west port registers span 332.6 to 385.6 ps
+against 320 to 350 ps.
 
-``pclk`` is asynchronous to ``clk``. ``rst_n`` and ``presetn`` are
-asynchronous, active low, and must each be held low for at least 50 ns.
+=========================================  ===========  ===========  ===========
+R10 arrival at the block's clock pins, ps  SS           TT           FF
+=========================================  ===========  ===========  ===========
+Mean over the ``clk`` registers            343.7        261.4        216.1
+Reference register, late with OCV          371.1        282.6        233.1
+Mean over the ``pclk`` registers           158.6        114.0        90.1
+Reference tap registers, min to max        332.6-379.3  258.3-289.5  218.3-240.3
+Coefficient port registers, min to max     381.0-385.6  288.5-292.9  237.4-241.8
+Observation port registers, min to max     347.1-385.6  264.5-297.5  219.7-249.5
+Every ``clk`` register and SRAM, no OCV    283.2-435.7  214.4-329.0  176.3-269.7
+=========================================  ===========  ===========  ===========
+
+The means are sign-off's figures, the port register groups are late
+arrivals with OCV from ``clock_report.txt``, and the last row is the
+model's clock tree path, which matches the layout exactly. Its maximum is
+an SRAM clock pin, so the SRAM figures of that row and of the clock
+report are estimates (see Estimates below).
+
+The models hold the insertion delay inside their arcs, so the top's
+analysis must propagate its clocks. With an ideal clock OpenSTA takes the
+model's clock tree path out again and times the block as if its registers
+were clocked at the pin. A clock tree tool that reads the model's maximum
+clock tree path as the pin's insertion delay balances the block to its
+latest SRAM clock pin, about 90 ps later than the budgets' reference at
+SS. Give it the mean arrival of the table instead.
+
+``pclk`` is asynchronous to ``clk``, and the block needs no phase relation
+between them.
+
+Port budgets
+------------
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R``. Outputs load 4 fF on the west
+edge and 10 fF elsewhere. Minimum input and output delays are 0. The
+slack is that of the flat layout at SS with R10's parasitics, as sign-off
+counts it.
+
+==================  ===========  =====================  ==================
+Interface           Clock        Budget                 R10 slack at SS
+==================  ===========  =====================  ==================
+Reference tap       ``clk``      input 375 ps           230.6 ps
+Observation         ``clk``      input 515 ps           133.0 ps
+Coefficient port    ``clk``      input 425 ps           61.2 ps
+                                 output 425 ps          270.6 ps
+APB                 ``pclk``     4.0 ns each way        --
+Scan, ``shift``     ``clk``      4.0 ns each way        --
+==================  ===========  =====================  ==================
+
+Timed from the clock pin with the functional constraints, the models are
+12 to 33 ps more optimistic than the layout on the inputs and 3 to 8 ps on
+the coefficient outputs at SS, TT and FF, because they carry no OCV. The
+top should keep that margin or derate the models' arcs itself. At the
+models' own conditions they match the layout within 0.001 ps on every
+input and 2.3 ps on the outputs, where the model leaves out the block's
+own wire from the output buffer to the pin.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are pins on M9 (12 ``VDD`` and 13 ``VSS`` stripes,
+1.6 um wide at a pitch of 21.6 um, north to south across the block). M8
+and M9 carry the block's own grid, so the top routes no signal over the
+block above M7.
+
+The static IR-drop limit of 3% per rail is the block's own share. The SoC
+top adds its own drop at the block's M9 pins, so the two levels' shares
+must add up to the SoC's budget. R10 drops 0.80% on ``VDD`` and 0.82% on
+``VSS`` (5.1 and 5.2 mV) with ideal supplies at the pins and 1.2 mW for
+each 256x64 SRAM and 0.7 mW for each 256x32 SRAM when active.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are asynchronous, active low, and
+each must be held low for at least 50 ns (5 ``pclk`` periods). Either may
+be asserted at any time, alone or with the other. Each is released
+through a two-flop synchronizer in its own domain. ``STATUS`` shows
+CORE_RESET until 2 to 4 ``pclk`` cycles after ``rst_n`` rises, and every
+command and coefficient access is refused with ``pslverr`` until then.
 
 Software sequence
 -----------------
 
-1. After a core reset, start a capture with a trial ``D`` and find the
-   loop delay by correlation in software. A core reset can move the
-   capture's origin by two samples, so repeat this after every core reset.
+1. After a core reset, wait until CORE_RESET reads 0. Then start a
+   capture with a trial ``D`` and find the loop delay by correlation in
+   software. A core reset can move the capture's origin by two samples, so
+   repeat this after every core reset.
 2. Write ``CHAIN``, ``DELAY``, ``STEP``, ``PASSES`` and ``TAP0`` to
    ``TAP3``.
 3. Write CAPTURE to ``CMD`` and wait for CAPTURED.
@@ -78,10 +187,62 @@ Software sequence
    ``COEF_Q``, save them, and write the next chain's set while the block is
    idle.
 
-Power
------
+Layout and LVS
+--------------
 
-The static IR-drop limit of 3% per rail is the block's own share. The SoC
-top adds its own drop, so the two levels' shares must add up to the SoC's
-budget. The block's supply pins are on M9. For the drop analysis each
-256x64 macro counts 1.2 mW and each 256x32 macro 0.7 mW when active.
+The GDS holds the 16 ``fakeram_256x64`` and 4 ``fakeram7_256x32`` SRAMs as
+references to cells with no layout, because the kit's SRAMs have none.
+The top must supply their layout, or treat them as black boxes in its own
+checks. Sign-off's LVS treats them as black boxes taken as their LEF pins.
+ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the
+cells' pins and extracts no device.
+
+Estimates
+---------
+
+The SRAMs have a typical timing view only, which every corner reads. The
+following figures rest on it and are estimates:
+
+* every SRAM clock-pin arrival in ``clock_report.txt``, and the models'
+  maximum clock tree path, which ends at an SRAM clock pin,
+* setup and hold of every path into or out of an SRAM, at every corner,
+* the power and the IR drop, which use the specification's SRAM power
+  figures.
+
+The port arcs compared by the read-back do not pass through an SRAM.
+
+Views of R10
+------------
+
+R10's abstract is not fit for hand-off, and the read-back fails at every
+corner on it. ``VDD`` and ``VSS`` also have pin shapes on M1, M2, M6 and
+M8 at the west and east edges, and ``VSS`` on M5 at the north and south
+edges. Their M9 stripes reach 9 nm past the north and south edges. The
+obstructions cover M8 and M9 as well as M1 to M7, and reach 9 nm past the
+south edge and 23 nm past the north edge. ``flow/views.tcl`` writes the
+abstract, and the next full run must fix it there.
+
+``clock_report.txt`` gives late arrivals with OCV only. It gives neither
+the mean arrival that the budgets count from (taken here from sign-off)
+nor early arrivals for hold at FF.
+
+Not checked
+-----------
+
+* The hold arcs of the models, and their APB, scan and reset arcs, were
+  not compared with the layout. Only setup on the reference, observation
+  and ``coef_ready`` inputs, clock to output on the coefficient outputs and
+  the clock tree path were.
+* No model was written or read for the ``shift`` mode.
+* The abstract was not placed in a top or abutted to the actuator's
+  abstract, and no top-level DRC was run.
+* The GDS was checked for its top cell and its SRAM references only, not
+  against the abstract shape by shape.
+* The netlist was not simulated at the top. The block's own scan shift and
+  four-state simulations passed on R10's netlist.
+* Sign-off's DRC deck ran on 92 of the die's 459 windows, and its markers
+  in 14 rules that stock blocks break too were not judged.
+* Signal integrity, electromigration and dynamic IR drop were not
+  analyzed.
+* R10 misses hold at FF by 2.8 ps, the clock-pin slew at TT and every
+  clock target of the specification.

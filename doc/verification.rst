@@ -153,7 +153,7 @@ Utilization at floorplan                           52% within 1 point  ``scripts
 Idle over full-load standard-cell power            at most 15%         ``scripts/power_windows.sh``
 =================================================  ==================  =============================
 
-All three run from the root of the checkout. The OpenROAD scripts take
+Every script runs from the root of the checkout. The OpenROAD scripts take
 their inputs from the environment, since ``openroad`` passes no arguments
 to a script.
 
@@ -170,6 +170,28 @@ Script                         Inputs
                                ``UTILIZATION_PCT``, ``UTILIZATION_TOLERANCE``
 ``power_windows.sh``           ``--odb``, ``--netlist`` (``6_final.v``), ``--spef``, optional
                                ``--out``, ``--threads`` and the limit ``--max-pct``
+``clock_tree_slew.sh``         ``SLEW_ODB`` (final database), ``SLEW_SPEF_SS``, ``SLEW_SPEF_TT``,
+                               ``SLEW_SPEF_FF`` (sign-off's parasitics of each corner),
+                               ``SLEW_REPORT``, optional ``SLEW_WORK``, ``SLEW_THREADS``,
+                               ``SLEW_EDIT`` (a Tcl edit of the database, for the failing case)
+                               and the limit ``SLEW_LIMIT_PS``. It runs
+                               ``clock_tree_slew.tcl`` once for each corner and mode
+                               (``SLEW_CORNER``, ``SLEW_MODE``, ``SLEW_SPEF``, ``SLEW_PINS``,
+                               ``SLEW_SECTION``)
+``read_views.tcl``             ``READ_CORNER`` (SS, TT or FF), ``READ_VIEWS`` (``build/views``),
+                               ``READ_ODB`` (final database), optional ``READ_SPEF`` (the view's
+                               by default) and ``READ_WORK``. Run through the flow's ``run``
+                               target, which gives it the library lists
+``check_floorplan.tcl``        ``CHECK_ODB`` (placed database), ``CHECK_FLOORPLAN_ODB``,
+                               ``CHECK_CONFIG`` (``flow/config.mk``), optional ``CHECK_EDIT``
+                               (a Tcl edit of the placed database, for the failing cases)
+``clock_arrivals.tcl``         ``CLOCK_CORNER``, ``CLOCK_ODB``, ``CLOCK_SPEF`` (may be empty),
+                               ``CLOCK_ARRIVALS`` (list to write); run by ``clock_report.tcl``
+                               once for each corner
+``power_windows.tcl``          ``POWER_ODB``, ``POWER_SPEF`` (may be empty), ``POWER_VCD``,
+                               ``POWER_RESULT``; run by ``power_windows.sh`` once for each window.
+                               Both this and ``clock_arrivals.tcl`` source ``load_corner.tcl``
+                               with ``corner``, ``database`` and ``spef`` set
 =============================  =================================================================
 
 For example::

@@ -87,7 +87,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest
 # The SDC of each mode is written first, since the timing models are written from the
 # functional one. Each view is its own openroad session.
 
-$(STAMPS)/views.done: $(STAMPS)/eco.done flow/views.tcl flow/west_pins.tcl scripts/clock_report.tcl $(SDC_FILES)
+$(STAMPS)/views.done: $(STAMPS)/eco.done flow/views.tcl flow/west_pins.tcl scripts/clock_report.tcl scripts/read_views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dpd_est.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/dpd_est.v
@@ -100,6 +100,12 @@ $(STAMPS)/views.done: $(STAMPS)/eco.done flow/views.tcl flow/west_pins.tcl scrip
 	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_REPORT=$(VIEWS)/clock_report.txt \
 	  CLOCK_WORK=$(VIEWS)/clock_work CLOCK_THREADS=$(NUM_CORES) openroad -exit -no_init scripts/clock_report.tcl || \
 	  test -s $(VIEWS)/clock_report.txt
+	@# each corner's views read back as the SoC top reads them; every corner runs before the verdict
+	@failed=""; for corner in SS TT FF; do \
+	  READ_CORNER=$$corner READ_VIEWS=$(VIEWS) READ_ODB=$(ECO_RESULTS)/6_final.odb \
+	    $(ORFS_ECO) run RUN_SCRIPT=scripts/read_views.tcl RUN_LOG_NAME_STEM=read_views_$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views: read-back failed at$$failed"; exit 1; fi
 	touch $@
 
 # sign-off: the ECO's layout, the command, then the project's own checks

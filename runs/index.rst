@@ -47,7 +47,7 @@ Records
 * R07: *Detailed routing beside another run*
 * R08: *First routed database and sign-off run*
 * R09: *Clock trunk and insertion delay*
-* R10: *Sign-off with the first round of fixes*
+* R10: *Sign-off with the first round of fixes*, and its views read back (*Views of R10 read back*)
 * R11: *Pruning the builder's delay buffers*
 * R12: *Shared Booth and compressor functions*
 * R13: *Scripted clock tree*

@@ -1,7 +1,4 @@
 # floorplan and placement against the plan
-# openroad -exit -no_init scripts/check_floorplan.tcl, with CHECK_ODB (placed), CHECK_FLOORPLAN_ODB,
-# CHECK_CONFIG (the flow's config.mk) and, to try the check on a bad input, CHECK_EDIT (a Tcl edit
-# applied to the placed database first).
 set failures {}
 proc fail {message} {
   lappend ::failures $message

@@ -1,7 +1,4 @@
 # clock arrival at every sink of clk and pclk, at one corner
-# openroad -exit -no_init scripts/clock_arrivals.tcl, with CLOCK_CORNER (SS, TT or FF), CLOCK_ODB,
-# CLOCK_SPEF (may be empty) and CLOCK_ARRIVALS (the list it writes). scripts/clock_report.tcl runs it
-# once for each corner, so that no session holds more than one corner.
 foreach name {CLOCK_CORNER CLOCK_ODB CLOCK_SPEF CLOCK_ARRIVALS} {
   if {![info exists ::env($name)]} {
     error "$name is not set"

@@ -1,8 +1,4 @@
 # clock report and clock targets at SS, TT and FF
-# openroad -exit -no_init scripts/clock_report.tcl, with CLOCK_ODB (routed database), CLOCK_SPEF
-# (its parasitics) and CLOCK_REPORT (the report to write). CLOCK_WORK holds the corner sessions'
-# lists and logs. The limits CLOCK_SKEW_MAX_PS, CLOCK_INSERTION_MAX_PS, CLOCK_WEST_MIN_PS and
-# CLOCK_PORT_WINDOW_PS can be tightened on the command line.
 proc fail {message} {
   puts "clock report: $message"
   puts "CLOCK REPORT FAIL"

@@ -1,8 +1,5 @@
 #!/bin/bash
 # clock tree slew at SS, TT and FF in the func and shift modes, one openroad session each
-# Inputs come from the environment: SLEW_ODB (routed database), SLEW_SPEF_SS, SLEW_SPEF_TT and
-# SLEW_SPEF_FF (parasitics of each corner), SLEW_REPORT (report to write), and optionally SLEW_WORK,
-# SLEW_THREADS, SLEW_LIMIT_PS and SLEW_EDIT (a Tcl edit applied to the database first).
 set -u
 cd "$(dirname "$0")/.."
 

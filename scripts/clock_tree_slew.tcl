@@ -1,7 +1,4 @@
 # slew at every pin of the clk and pclk trees, at one corner in one mode
-# openroad -exit -no_init scripts/clock_tree_slew.tcl, with SLEW_CORNER (SS, TT or FF), SLEW_MODE
-# (func or shift), SLEW_ODB, SLEW_SPEF, SLEW_PINS (the pin list to write) and SLEW_SECTION (the
-# report section to write). scripts/clock_tree_slew.sh runs it once for each corner and mode.
 foreach name {SLEW_CORNER SLEW_MODE SLEW_ODB SLEW_SPEF SLEW_PINS SLEW_SECTION} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"

@@ -1,6 +1,4 @@
 # one corner of the design for timing and power
-# Sourced with corner (SS, TT or FF), database and spef (may be empty) set. Leaves the kind of
-# parasitics read in parasitics.
 if {[info exists ::env(FLOW_HOME)]} {
   set platform $::env(FLOW_HOME)/platforms/asap7
 } else {

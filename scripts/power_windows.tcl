@@ -1,7 +1,4 @@
 # standard-cell power of one activity window at SS
-# openroad -exit -no_init scripts/power_windows.tcl, with POWER_ODB, POWER_SPEF (may be empty),
-# POWER_VCD and POWER_RESULT (the figures it writes). scripts/power_windows.sh runs it once for
-# each window.
 foreach name {POWER_ODB POWER_SPEF POWER_VCD POWER_RESULT} {
   if {![info exists ::env($name)]} {
     error "$name is not set"

@@ -1,8 +1,4 @@
 # hold buffers, SLVT share and core utilization, from the databases
-# openroad -exit -no_init scripts/target_checks.tcl, with TARGET_ODB (final database),
-# TARGET_FLOORPLAN_ODB (2_floorplan.odb) and TARGET_LOGS (the flow's log folder). The limits
-# HOLD_AREA_MAX_PCT, SLVT_MAX_PCT, UTILIZATION_PCT and UTILIZATION_TOLERANCE can be tightened
-# on the command line.
 foreach name {TARGET_ODB TARGET_FLOORPLAN_ODB TARGET_LOGS} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "target checks: $name is not set or does not exist"
