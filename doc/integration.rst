@@ -152,7 +152,11 @@ Supplies and IR drop
 ``VDD`` and ``VSS`` are pins on M9 (12 ``VDD`` and 13 ``VSS`` stripes,
 1.6 um wide at a pitch of 21.6 um, north to south across the block). M8
 and M9 carry the block's own grid, so the top routes no signal over the
-block above M7.
+block above M7. The abstract obstructs M1 to M7 only and shows the grid
+only as the M9 pins, so the M8 straps (1.6 um at a pitch of 21.6 um, offset
+4.0 um, east to west) and the M9 between the pins are not in the LEF. A top
+grid over the block must line up with them, and no top wire may cross the
+block on M8 or M9 otherwise.
 
 The static IR-drop limit of 3% per rail is the block's own share. The SoC
 top adds its own drop at the block's M9 pins, so the two levels' shares

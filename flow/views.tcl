@@ -42,7 +42,98 @@ switch $view {
   }
   abstract {
     read_db $::env(RESULTS_DIR)/6_final.odb
-    write_abstract_lef -bloat_occupied_layers [file join $out dpd_est.lef]
+    set lef [file join $out dpd_est.lef]
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # The writer gives the supply pins every grid shape that meets the die edge, and obstructs
+    # every occupied layer, implants and the M8 and M9 grid included, with the bounding box of all
+    # shapes, which overhangs the die. The supply pins keep their M9 stripes and the obstructions
+    # the signal layers, both clipped to the die.
+    set supply_layer M9
+    set tech [ord::get_db_tech]
+    set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set obstructed {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+        lappend obstructed [$layer getName]
+      }
+    }
+
+    set stream [open $lef]
+    set lines [split [string trimright [read $stream]] \n]
+    close $stream
+    set section ""
+    set keep 1
+    set supply_shapes {}
+    set edited {}
+    foreach line $lines {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        SIZE {
+          lassign $words - width - height
+        }
+        PIN {
+          set section signal
+          set pin [lindex $words 1]
+          set keep 1
+        }
+        USE {
+          if {[lindex $words 1] in {POWER GROUND}} {
+            set section supply
+            dict set supply_shapes $pin 0
+          }
+        }
+        OBS {
+          set section obstruction
+          set keep 1
+        }
+        LAYER {
+          set layer [lindex $words 1]
+          switch $section {
+            supply {set keep [expr {$layer eq $supply_layer}]}
+            obstruction {set keep [expr {$layer in $obstructed}]}
+          }
+        }
+        RECT {
+          if {$keep && $section in {supply obstruction}} {
+            if {[llength $words] != 6 || ![string is double -strict [lindex $words 1]]} {
+              error "abstract: unexpected shape in $section: $line"
+            }
+            lassign [lrange $words 1 4] x0 y0 x1 y1
+            set x0 [expr {max($x0, 0)}]
+            set y0 [expr {max($y0, 0)}]
+            set x1 [expr {min($x1, $width)}]
+            set y1 [expr {min($y1, $height)}]
+            if {$x0 >= $x1 || $y0 >= $y1} {
+              continue
+            }
+            regexp {^\s*} $line indent
+            set line "${indent}RECT  $x0 $y0 $x1 $y1 ;"
+            if {$section eq "supply"} {
+              dict incr supply_shapes $pin
+            }
+          }
+        }
+        POLYGON -
+        VIA {
+          if {$section ne "signal"} {
+            error "abstract: unexpected shape in $section: $line"
+          }
+        }
+      }
+      if {!$keep && [lindex $words 0] in {LAYER RECT}} {
+        continue
+      }
+      lappend edited $line
+    }
+    dict for {pin count} $supply_shapes {
+      if {$count == 0} {
+        error "abstract: supply pin $pin has no shape on $supply_layer"
+      }
+    }
+    set stream [open $lef w]
+    puts $stream [join $edited \n]
+    close $stream
   }
   SS -
   TT -

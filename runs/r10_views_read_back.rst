@@ -31,11 +31,11 @@ M9 are obstructed, and the box overhangs the die by 9 nm at the south edge
 and 23 nm at the north edge. The supply pins take every grid shape that
 touches the die edge, which adds the M1 and M2 rail ends and the M6 and M8
 strap ends at the west and east edges, and the M5 strap ends of ``VSS`` at
-the north and south edges. The fix belongs in ``flow/views.tcl``, which
-must write the supply pins from the M9 stripes alone, clipped to the
-outline, and obstructions on M1 to M7 only. A copy of R10's abstract
-edited that way, without the implant-layer obstructions either and with
-the other views unchanged, passes the read-back at SS.
+the north and south edges. ``flow/views.tcl`` now rewrites the writer's
+LEF: the supply pins keep their M9 stripes and the obstructions the layers
+M1 to M7, both clipped to the outline, and the implant layers are dropped.
+Written again from R10's database, the abstract passes the read-back at SS
+(``READ VIEWS PASS``) and equals a copy edited by hand.
 
 Everything else read back clean. The outline is 264.384 x 165.240 um, every
 signal pin is on its edge, layer and span, and the 103 west pins follow
