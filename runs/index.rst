@@ -32,6 +32,8 @@ R12    shared Booth and compressor     synthesis,   --        --         --     
        functions, equal to 5d9ee1d     equivalence
 R13    R10 placement, scripted         clock tree   --        --         --      --        --     --
        clock tree, tree only
+R10E   R10 routed database, hold       ECO          +18.5     0          +3.5    --        0      --
+       ECO with sign-off's parasitics
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 ``signoff.csv`` holds the main figures of R10, written by
@@ -51,3 +53,4 @@ Records
 * R11: *Pruning the builder's delay buffers*
 * R12: *Shared Booth and compressor functions*
 * R13: *Scripted clock tree*
+* R10E: *Hold ECO on R10's routed database*
