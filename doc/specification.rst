@@ -827,7 +827,8 @@ and leaf buffers. It has no skew target of its own.
 Timing budgets
 ~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the port registers.
+Port budgets count from the mean clock arrival at the block's registers
+on that clock, the SRAM clock pins aside, as sign-off measures it.
 Inputs are driven by ``BUFx2_ASAP7_75t_R``. Outputs load 4 fF on the west
 edge and 10 fF elsewhere. Minimum input and output delays are 0.
 
