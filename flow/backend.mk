@@ -44,3 +44,6 @@ export GDS_ALLOW_EMPTY       = fakeram.*
 # Sign-off's parasitics already carry the 10 ps of hold uncertainty and 5% OCV of the SDC, so this
 # margin covers only the nets that the ECO routes again.
 export ECO_HOLD_MARGIN = 10
+# Routed clock nets over the tree's build slew at SS get a larger driver, in these steps.
+export ECO_CLOCK_BUFFER_SIZES = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+export ECO_CLOCK_GATE_SIZES   = ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC

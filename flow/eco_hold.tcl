@@ -47,9 +47,40 @@ proc net_pins {} {
   return $pins
 }
 
+# clock nets whose driver is a buffer or clock gate, with their worst pin slew
+proc clock_nets {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      set driver [get_pins [$iterm getName]]
+      if {![sta::is_clock $driver]} continue
+      set slew 0
+      foreach pin [concat $driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]] {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      lappend nets [list $inst $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $nets]
+}
+
+proc report_clock_slew {stage} {
+  lassign [lindex [clock_nets] 0] inst slew
+  puts [format "eco %s: clock-net slew at most %.1f ps, driven by %s (%s)" $stage $slew [$inst getName] [[$inst getMaster] getName]]
+  set over [lmap entry [clock_nets] {
+    if {[lindex $entry 1] <= $::env(CLOCK_BUILD_SLEW_PS)} continue
+    lindex $entry 0
+  }]
+  return $over
+}
+
 report_endpoints routed
+set slow_clocks [report_clock_slew routed]
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {[dict get $::worst hold] >= $hold_margin && [dict get $::worst setup] >= 0} {
+if {![llength $slow_clocks] && [dict get $::worst hold] >= $hold_margin && [dict get $::worst setup] >= 0} {
   puts "eco: nothing to repair, the routed database is copied"
   file copy -force $::env(ECO_SOURCE)/6_final.odb $target
   exit
@@ -65,6 +96,37 @@ set pins_before [net_pins]
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# clock-net slew
+# The tree is sized on the placement's estimate, and a few routed clock nets come out slower. Their
+# drivers go up one size of their own threshold at a time, ahead of the hold repair, which then
+# sees the new arrivals.
+set largest {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set resized 0
+  foreach inst $slow_clocks {
+    set master [[$inst getMaster] getName]
+    regexp {^(.*?)(_ASAP7_.*)$} $master -> size flavour
+    set sizes [expr {[string match ICG* $size] ? $::env(ECO_CLOCK_GATE_SIZES) : $::env(ECO_CLOCK_BUFFER_SIZES)}]
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      if {$inst ni $largest} {
+        puts "eco clock: [$inst getName] ($master) has no larger size"
+        lappend largest $inst
+      }
+      continue
+    }
+    set next [lindex $sizes [expr {$index + 1}]]$flavour
+    replace_cell [$inst getName] $next
+    puts "eco clock: [$inst getName] $master to $next"
+    incr resized
+  }
+  if {!$resized} {
+    break
+  }
+  set slow_clocks [report_clock_slew "clock pass $pass"]
+}
+
 if {[dict get $::worst setup] < 0} {
   repair_timing -setup -verbose
 }
@@ -161,6 +223,7 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_endpoints routed_again
+report_clock_slew routed_again
 file delete $spef
 
 # hold buffers
