@@ -798,7 +798,9 @@ enable), so that each copy drives one group. Ungated flops are grouped the
 same way behind a buffer of about a gate's delay. After placement the
 cells are sized level by level from the leaves up, toward the level's
 common stage delay, with the slew at every tree pin held under 55 ps at SS
-(the limit is 60 ps). The tree's cells are then fixed in place.
+(the limit is 60 ps). The tree's cells are then fixed in place. The
+routed tree's slew is read again with sign-off's parasitics in the ECO
+stage, and the driver of a net over 55 ps at SS is upsized there.
 
 Each SRAM gate is an ``ICGx8DC`` beside its macro's clock pin, because the
 pin is 25 fF and a smaller gate leaves more than 60 ps of slew at SS. The

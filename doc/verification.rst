@@ -114,10 +114,14 @@ first has ``signoff run --only parasitics`` extract the routed database
 of the ``base`` variant. ``flow/eco_hold.tcl`` then reads that database
 with the flow's SDC, the SS parasitics at the slow corner and the FF
 parasitics at the fast one. It repairs hold at FF to ``ECO_HOLD_MARGIN``
-(10 ps) and setup at SS where it is negative. New and resized cells are
+(10 ps) and setup at SS where it is negative. Ahead of that repair, the
+driver of every clock net with a pin over the tree's build slew (55 ps at
+SS) goes up one size of its own threshold at a time, since the tree is
+sized on the placement's estimate and a few routed nets come out slower.
+A driver that has no larger size is reported and left. New and resized cells are
 legalized with every other cell locked, the nets they touch are routed
-again and the fill is placed again. The script prints the worst slack and
-the failing endpoints before the repair, after it and after a fresh
+again and the fill is placed again. The script prints the worst slack,
+the failing endpoints and the worst clock-net slew before the repair, after it and after a fresh
 extraction of the new routing, with the hold buffers and their share of
 cell area. A router marker or an antenna violation left at the end stops
 the flow. The database becomes ``6_1_fill.odb`` of the ``eco`` variant,
@@ -253,11 +257,13 @@ cells are all instances other than macros, tap cells (LEF class
 ``DECAP*``). Tie cells count.
 
 Hold buffers are the instances that ``repair_timing`` names ``hold``
-followed by a number. The script also adds up the resizer's
-``RSZ-0032 Inserted N hold buffers`` lines in the flow's logs and fails
-when the database holds more such cells than the logs report, or none
-while the logs report some, since the name would then no longer identify
-them. SLVT cells are those whose master ends in ``_ASAP7_75t_SL``, and
+followed by a number. The script fails when one of them is not a buffer
+(``BUF*`` or ``HB*``), or when the database holds none while the
+resizer's ``RSZ-0032 Inserted N hold buffers`` lines in the flow's logs
+report some, or the reverse, since the name would then no longer identify
+them. The logged count is printed but not compared, because the resizer
+reports fewer insertions in the ECO than it makes (75 logged and 121
+added in R14). SLVT cells are those whose master ends in ``_ASAP7_75t_SL``, and
 their share is judged by count, with the area share printed beside it.
 Utilization is the area of standard cells and macros over the core area.
 The floorplan figure is judged, and the final one is printed.
@@ -325,6 +331,8 @@ Script                     Bad input                                            
                                                                                    limit 0.05% by count FAIL``
 ``target_checks.tcl``      Copy of the database with one buffer renamed ``hold1``  ``hold buffers: 1 in the database, 0 inserted by
                                                                                    the flow's logs``, ``TARGET CHECKS FAIL``
+``target_checks.tcl``      Copy of R14's ECO database with an ``INVx3`` renamed    ``... or 1 of them are no buffer``,
+                           ``hold999999``                                          ``TARGET CHECKS FAIL``
 ``power_windows.sh``       ``--max-pct 1``                                         ``idle standard-cell power 1.78% of full load at SS,
                                                                                    limit 1% FAIL``
 ``check_floorplan.tcl``    ``tests/cases/floorplan_macro_turned.tcl``: reference   ``reference bank 5 is R180, planned R0`` and five

@@ -81,13 +81,13 @@ gates=$(grep -o 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' "$netlist" | sort -u)
 for gate in $gates; do
   sed "s/ICGx1_ASAP7_75t_R/$gate/" tb/models/ICGx1_ASAP7_75t_R.v
 done > "$out/gates.v" || fail "cannot write $out/gates.v"
-sources="scripts/power_windows.vlt $out/cells.v $out/gates.v $bench tb/dpd_est_dut.svh $netlist scripts/power_windows.sv"
-sha256sum $sources > "$out/build.digest.new" || fail "cannot read the simulation sources"
+sources="scripts/power_windows.vlt $out/cells.v $out/gates.v $bench $netlist scripts/power_windows.sv"
+sha256sum $sources tb/dpd_est_dut.svh > "$out/build.digest.new" || fail "cannot read the simulation sources"
 if [ -x "$out/obj/sim" ] && cmp -s "$out/build.digest.new" "$out/build.digest"; then
   echo "power_windows: simulation unchanged, not rebuilt"
 else
   rm -f "$out/build.digest"
-  verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -I. \
     --top-module power_windows -j "$threads" --Mdir "$out/obj" -o sim $sources > "$out/build.log" 2>&1 \
     || fail "verilator failed, see $out/build.log"
   mv "$out/build.digest.new" "$out/build.digest"

@@ -29,7 +29,7 @@ proc areas {file} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
   set block [[$db getChip] getBlock]
-  set figures {cells 0 cell_area 0.0 macro_area 0.0 hold 0 hold_area 0.0 slvt 0 slvt_area 0.0}
+  set figures {cells 0 cell_area 0.0 macro_area 0.0 hold 0 hold_area 0.0 hold_other 0 slvt 0 slvt_area 0.0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -46,6 +46,9 @@ proc areas {file} {
     if {[regexp {^hold\d+$} [$inst getName]]} {
       dict incr figures hold
       dict set figures hold_area [expr {[dict get $figures hold_area] + [area $master]}]
+      if {![regexp {^(BUF|HB)} [$master getName]]} {
+        dict incr figures hold_other
+      }
     }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       dict incr figures slvt
@@ -63,8 +66,8 @@ set um2 [expr {double([dict get $final dbu]) ** 2}]
 puts "target checks: [dict get $final cells] standard cells, [format %.1f [expr {[dict get $final cell_area] / $um2}]] um2, in $::env(TARGET_ODB)"
 
 # hold buffers
-# The resizer logs each insertion (RSZ-0032). A database with fewer hold buffers than the logs
-# report is normal, since later repair can remove some, but one with more is named otherwise.
+# The resizer's RSZ-0032 count can fall short of what it inserts (R14's ECO logged 75 and added
+# 121), so the logs only tell whether hold repair ran. Every cell named as a hold buffer must be one.
 set logged 0
 set logs [glob -nocomplain -directory $::env(TARGET_LOGS) *.log]
 foreach log $logs {
@@ -79,9 +82,9 @@ foreach log $logs {
 set hold_pct [expr {100.0 * [dict get $final hold_area] / [dict get $final cell_area]}]
 set hold_max [limit HOLD_AREA_MAX_PCT 10]
 puts "hold buffers: [dict get $final hold] in the database, $logged inserted by the flow's logs"
-set named [expr {[llength $logs] > 0 && [dict get $final hold] <= $logged && ([dict get $final hold] > 0) == ($logged > 0)}]
+set named [expr {[llength $logs] > 0 && ([dict get $final hold] > 0) == ($logged > 0) && [dict get $final hold_other] == 0}]
 if {!$named} {
-  puts "hold buffers: the database's hold* cells do not match the flow's logs in $::env(TARGET_LOGS)"
+  puts "hold buffers: the database's hold* cells do not match the flow's logs in $::env(TARGET_LOGS), or [dict get $final hold_other] of them are no buffer"
 }
 verdict [expr {$named && $hold_pct < $hold_max}] [format "hold buffer area %.2f%% of standard-cell area (%.1f um2), limit under %s%%" \
   $hold_pct [expr {[dict get $final hold_area] / $um2}] $hold_max]
