@@ -8,10 +8,9 @@ radio unit, each time-shared over four chains by software through
 ``CHAIN``. The ports and registers are given in *DPD coefficient estimator
 interface*.
 
-The block is not signed off. The figures below are those of run R10, the
-last full build with hand-off views, unless a row says otherwise. The clock
-tree is being rebuilt, so every clock figure will change with the next
-full run.
+The figures below are those of run R15, which signed off, unless a row
+says otherwise. Release 1.0 waits for one ``make signoff`` of the release
+commit from a clean checkout, which can change them slightly.
 
 Hand-off views
 --------------
@@ -51,8 +50,7 @@ abstract, the clock report's rows and the GDS's top cell and SRAM
 references. It times the corner's model in a wrapper and the routed
 layout with the corner's parasitics, and compares them bit by bit. A
 model arc that leaves the layout by more than 1 ps on an input or 3 ps on
-an output fails the check. *Reading back the hand-off views of R10*
-gives its figures on R10.
+an output fails the check. It passed at SS, TT and FF on R15's views.
 
 Pins
 ----
@@ -60,7 +58,7 @@ Pins
 ==========  ======================================================  =====  =====================================
 Edge        Pins                                                    Layer  Span
 ==========  ======================================================  =====  =====================================
-West        ``coef_data[35]`` to ``[0]``, ``coef_valid``,           M4     y 43.0 to 122.24 um (R10: 43.020 to
+West        ``coef_data[35]`` to ``[0]``, ``coef_valid``,           M4     y 43.0 to 122.24 um (R15: 43.020 to
             ``coef_ready``, ``ref_valid``, ``ref_data[63]`` to             122.220 um)
             ``[0]``, south to north
 South       ``obs_valid``, ``obs_data``                             M5     x 197.76 to 231.664 um
@@ -85,36 +83,37 @@ is planned at 350 ps at SS to match the actuator.
 The top must deliver ``clk`` at the block's pin with the actuator's clock
 latency at its port registers less the block's mean arrival, at each
 corner. With both blocks at 350 ps the two clock pins are balanced. In
-R10 the block's pin must see ``clk`` 343.7 ps ahead of the actuator's port
-registers at SS. R10's figures are below, and they miss the plan: the latest sink is at 473.5 ps
-at SS against 350 ps, and the west port registers span 332.6 to 385.6 ps
-against 320 to 350 ps.
+R15 the block's registers see ``clk`` 292.4 ps after its pin at SS on
+average, as sign-off counts it, and the latest sink 346.3 ps after it
+with OCV.
 
 =========================================  ===========  ===========  ===========
-R10 arrival at the block's clock pins, ps  SS           TT           FF
+R15 arrival after the clock pin, ps        SS           TT           FF
 =========================================  ===========  ===========  ===========
-Mean over the ``clk`` registers            343.7        261.4        216.1
-Reference register, late with OCV          371.1        282.6        233.1
-Mean over the ``pclk`` registers           158.6        114.0        90.1
-Reference tap registers, min to max        332.6-379.3  258.3-289.5  218.3-240.3
-Coefficient port registers, min to max     381.0-385.6  288.5-292.9  237.4-241.8
-Observation port registers, min to max     347.1-385.6  264.5-297.5  219.7-249.5
-Every ``clk`` register and SRAM, no OCV    283.2-435.7  214.4-329.0  176.3-269.7
+Mean over the ``clk`` registers            292.4        230.5        197.8
+Mean over the ``pclk`` registers           95.4         73.0         60.9
+Reference tap registers, min to max        322.4-340.9  250.8-265.0  212.0-224.0
+Coefficient port registers, min to max     339.6-345.0  264.4-269.0  224.3-228.3
+Observation port registers, min to max     336.1-341.7  258.5-262.9  215.6-219.9
+Every ``clk`` register and SRAM            279.2-346.3  217.1-270.4  182.6-229.9
+SRAM clock pins, min to max                279.2-304.3  217.1-239.1  182.6-203.2
+Model's clock tree path (R14), min to max  233.5-312.5  184.4-246.3  157.2-211.6
 =========================================  ===========  ===========  ===========
 
-The means are sign-off's figures, the port register groups are late
-arrivals with OCV from ``clock_report.txt``, and the last row is the
-model's clock tree path, which matches the layout exactly. Its maximum is
-an SRAM clock pin, so the SRAM figures of that row and of the clock
-report are estimates (see Estimates below).
+The means are sign-off's figures, without OCV. The port register groups,
+the registers and the SRAM clock pins are late arrivals with the 5% derate of
+the sign-off constraints, from ``clock_report.txt``. The last row is the
+timing model's clock tree path, without OCV, which matches the layout
+exactly. The SRAM figures rest on the typical-only SRAM view and are
+estimates (see Estimates below).
 
 The models hold the insertion delay inside their arcs, so the top's
 analysis must propagate its clocks. With an ideal clock OpenSTA takes the
 model's clock tree path out again and times the block as if its registers
 were clocked at the pin. A clock tree tool that reads the model's maximum
 clock tree path as the pin's insertion delay balances the block to its
-latest SRAM clock pin, about 90 ps later than the budgets' reference at
-SS. Give it the mean arrival of the table instead.
+latest sink, later than the budgets' reference. Give it the mean arrival
+of the table instead.
 
 ``pclk`` is asynchronous to ``clk``, and the block needs no phase relation
 between them.
@@ -124,22 +123,25 @@ Port budgets
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R``. Outputs load 4 fF on the west
 edge and 10 fF elsewhere. Minimum input and output delays are 0. The
-slack is that of the flat layout at SS with R10's parasitics, as sign-off
+slack is that of the flat layout at SS with R15's parasitics, as sign-off
 counts it.
 
 ==================  ===========  =====================  ==================
-Interface           Clock        Budget                 R10 slack at SS
+Interface           Clock        Budget                 R15 slack at SS
 ==================  ===========  =====================  ==================
-Reference tap       ``clk``      input 375 ps           230.6 ps
-Observation         ``clk``      input 515 ps           133.0 ps
-Coefficient port    ``clk``      input 425 ps           61.2 ps
-                                 output 425 ps          270.6 ps
+Reference tap       ``clk``      input 375 ps           297.9 ps (R14)
+Observation         ``clk``      input 515 ps           183.9 ps (R14)
+Coefficient port    ``clk``      input 425 ps           62.1 ps (R14)
+                                 output 425 ps          257.9 ps (R14)
 APB                 ``pclk``     4.0 ns each way        --
 Scan, ``shift``     ``clk``      4.0 ns each way        --
 ==================  ===========  =====================  ==================
 
+The read-back figures are R14's. R15's ECO resized three clock gates and
+repaired the same hold paths, and sign-off's coefficient output slack at
+SS moved from 257.9 to 257.6 ps.
 Timed from the clock pin with the functional constraints, the models are
-12 to 33 ps more optimistic than the layout on the inputs and 3 to 8 ps on
+12.2 to 31.2 ps more optimistic than the layout on the inputs and 2.2 to 7.4 ps on
 the coefficient outputs at SS, TT and FF, because they carry no OCV. The
 top should keep that margin or derate the models' arcs itself. At the
 models' own conditions they match the layout within 0.001 ps on every
@@ -160,8 +162,8 @@ block on M8 or M9 otherwise.
 
 The static IR-drop limit of 3% per rail is the block's own share. The SoC
 top adds its own drop at the block's M9 pins, so the two levels' shares
-must add up to the SoC's budget. R10 drops 0.80% on ``VDD`` and 0.82% on
-``VSS`` (5.1 and 5.2 mV) with ideal supplies at the pins and 1.2 mW for
+must add up to the SoC's budget. R15 drops 1.01% on ``VDD`` and 1.10% on
+``VSS`` (6.3 and 6.9 mV) with ideal supplies at the pins and 1.2 mW for
 each 256x64 SRAM and 0.7 mW for each 256x32 SRAM when active.
 
 Resets
@@ -215,16 +217,13 @@ following figures rest on it and are estimates:
 
 The port arcs compared by the read-back do not pass through an SRAM.
 
-Views of R10
+Views of R15
 ------------
 
-R10's abstract is not fit for hand-off, and the read-back fails at every
-corner on it. ``VDD`` and ``VSS`` also have pin shapes on M1, M2, M6 and
-M8 at the west and east edges, and ``VSS`` on M5 at the north and south
-edges. Their M9 stripes reach 9 nm past the north and south edges. The
-obstructions cover M8 and M9 as well as M1 to M7, and reach 9 nm past the
-south edge and 23 nm past the north edge. ``flow/views.tcl`` writes the
-abstract, and the next full run must fix it there.
+Every view was written from R15's ECO database and read back at SS, TT
+and FF. The abstract holds ``VDD`` and ``VSS`` on their M9 stripes only
+and obstructions on M1 to M7, both inside the outline (R10's abstract had
+supply shapes on six layers and boxes past the die, and failed).
 
 ``clock_report.txt`` gives late arrivals with OCV only. It gives neither
 the mean arrival that the budgets count from (taken here from sign-off)
@@ -243,10 +242,10 @@ Not checked
 * The GDS was checked for its top cell and its SRAM references only, not
   against the abstract shape by shape.
 * The netlist was not simulated at the top. The block's own scan shift and
-  four-state simulations passed on R10's netlist.
+  four-state simulations passed on R15's netlist.
 * Sign-off's DRC deck ran on 92 of the die's 459 windows, and its markers
   in 14 rules that stock blocks break too were not judged.
 * Signal integrity, electromigration and dynamic IR drop were not
   analyzed.
-* R10 misses hold at FF by 2.8 ps, the clock-pin slew at TT and every
-  clock target of the specification.
+* R15's stages up to the routed database were R14's, taken by their
+  build digests, not rebuilt from a clean checkout of R15's commit.

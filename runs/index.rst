@@ -34,9 +34,12 @@ R13    R10 placement, scripted         clock tree   --        --         --     
        clock tree, tree only
 R10E   R10 routed database, hold       ECO          +18.5     0          +3.5    --        0      --
        ECO with sign-off's parasitics
+R14    scripted tree, clean checkout   sign-off     +28.3     0          +6.2    0         0      23,403, 54%
+R15    R14 from the ECO, clock-net     sign-off     +28.3     0          +6.2    0         0      23,403, 54%
+       slew repair
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
-``signoff.csv`` holds the main figures of R10, written by
+``signoff.csv`` holds the main figures of R15, written by
 ``signoff run --record`` on its database. The ``record`` check holds every
 later run to them within 2%.
 
@@ -54,3 +57,4 @@ Records
 * R12: *Shared Booth and compressor functions*
 * R13: *Scripted clock tree*
 * R10E: *Hold ECO on R10's routed database*
+* R14 and R15: *Sign-off with the scripted clock tree*
