@@ -4,7 +4,7 @@
 
 ![Routed layout, run R15](runs/r15_routed.png)
 
-Run R15 ended `SIGNOFF PASS` with 28 checks passed, and every project script passed on its database. R15 is `make signoff` at commit `b023b1c`: it took the stages up to the routed database from R14 (a clean checkout of `a604077`, whose stage inputs are the same), and ran the ECO, sign-off, the scripts and the views itself. A `make signoff` of one commit from a clean checkout, which release 1.0 needs, has not been run since, so the release is not made yet. `make signoff` takes about 4.5 hours on 8 threads.
+Run R15 ended `SIGNOFF PASS` with 28 checks passed, and every project script passed on its database. R15 is `make signoff` at commit `b023b1c`: it took the stages up to the routed database from R14 (a clean checkout of `a604077`, whose stage inputs are the same), and ran the ECO, sign-off, the scripts and the views itself. `signoff run --release` on R15's database, from this checkout, also ended `SIGNOFF PASS` (29 checks, the lock and the record compared). A `make signoff` of one commit from a clean checkout, which release 1.0 needs, has not been run since, so the release is not made yet. `make signoff` takes about 4.5 hours on 8 threads.
 
 ## RTL freeze
 
