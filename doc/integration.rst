@@ -97,7 +97,7 @@ Coefficient port registers, min to max     339.6-345.0  264.4-269.0  224.3-228.3
 Observation port registers, min to max     336.1-341.7  258.5-262.9  215.6-219.9
 Every ``clk`` register and SRAM            279.2-346.3  217.1-270.4  182.6-229.9
 SRAM clock pins, min to max                279.2-304.3  217.1-239.1  182.6-203.2
-Model's clock tree path (R14), min to max  233.5-312.5  184.4-246.3  157.2-211.6
+Model's clock tree path, min to max        233.5-311.9  184.4-246.3  157.2-211.6
 =========================================  ===========  ===========  ===========
 
 The means are sign-off's figures, without OCV. The port register groups,
@@ -129,17 +129,14 @@ counts it.
 ==================  ===========  =====================  ==================
 Interface           Clock        Budget                 R15 slack at SS
 ==================  ===========  =====================  ==================
-Reference tap       ``clk``      input 375 ps           297.9 ps (R14)
-Observation         ``clk``      input 515 ps           183.9 ps (R14)
-Coefficient port    ``clk``      input 425 ps           62.1 ps (R14)
-                                 output 425 ps          257.9 ps (R14)
+Reference tap       ``clk``      input 375 ps           298.2 ps
+Observation         ``clk``      input 515 ps           184.2 ps
+Coefficient port    ``clk``      input 425 ps           62.3 ps
+                                 output 425 ps          257.6 ps
 APB                 ``pclk``     4.0 ns each way        --
 Scan, ``shift``     ``clk``      4.0 ns each way        --
 ==================  ===========  =====================  ==================
 
-The read-back figures are R14's. R15's ECO resized three clock gates and
-repaired the same hold paths, and sign-off's coefficient output slack at
-SS moved from 257.9 to 257.6 ps.
 Timed from the clock pin with the functional constraints, the models are
 12.2 to 31.2 ps more optimistic than the layout on the inputs and 2.2 to 7.4 ps on
 the coefficient outputs at SS, TT and FF, because they carry no OCV. The
