@@ -91,9 +91,10 @@ database from the project's checkout compared the lock, passed the same
 28 checks and wrote ``runs/signoff.csv``. A run with ``--release``
 after it applied the release bars and compared the new record::
 
-    SIGNOFF PASS dpd_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults The scan shift (16,488 checks
-through 8 chains), the four-state simulation, the clock report, the slew
-check, the target checks, the power script and the hand-off views with
+    SIGNOFF PASS dpd_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The scan shift (16,488 checks through 8 chains), the four-state
+simulation, the clock report, the slew check, the target checks, the power script and the hand-off views with
 their read-back at SS, TT and FF all passed, and ``make signoff`` ended
 with "every step passed". The main figures are below.
 
