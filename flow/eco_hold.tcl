@@ -68,9 +68,10 @@ proc clock_nets {} {
 }
 
 proc report_clock_slew {stage} {
-  lassign [lindex [clock_nets] 0] inst slew
+  set nets [clock_nets]
+  lassign [lindex $nets 0] inst slew
   puts [format "eco %s: clock-net slew at most %.1f ps, driven by %s (%s)" $stage $slew [$inst getName] [[$inst getMaster] getName]]
-  set over [lmap entry [clock_nets] {
+  set over [lmap entry $nets {
     if {[lindex $entry 1] <= $::env(CLOCK_BUILD_SLEW_PS)} continue
     lindex $entry 0
   }]
