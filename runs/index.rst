@@ -37,11 +37,13 @@ R10E   R10 routed database, hold       ECO          +18.5     0          +3.5   
 R14    scripted tree, clean checkout   sign-off     +28.3     0          +6.2    0         0      23,403, 54%
 R15    R14 from the ECO, clock-net     sign-off     +28.3     0          +6.2    0         0      23,403, 54%
        slew repair
+R16    release 1.0, clean checkout     sign-off,    +28.3     0          +6.2    0         0      23,403, 54%
+       of ``0f2e19f``                  release
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
-``signoff.csv`` holds the main figures of R15, written by
-``signoff run --record`` on its database. The ``record`` check holds every
-later run to them within 2%.
+``signoff.csv`` holds the main figures of R16, the release run, written
+by ``signoff run --record`` on its database. They equal R15's. The
+``record`` check holds every later run to them within 2%.
 
 Records
 -------
@@ -58,3 +60,4 @@ Records
 * R13: *Scripted clock tree*
 * R10E: *Hold ECO on R10's routed database*
 * R14 and R15: *Sign-off with the scripted clock tree*
+* R16: *Release run*
