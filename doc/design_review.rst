@@ -204,8 +204,9 @@ the top-level testbench (``+test=NAME``).
      - Run R13 (tree only, R10's placement): arrival table by branch and
        region, drivers by number of leaf buffers (1 to 6), clock-pin slew
        at most 48.7 ps at SS. R14's slew check at every tree pin failed at
-       SS on two routed nets of ``ICGx2`` gates (64.0 ps); R15's ECO
-       upsized them and the check passed (58.8 ps at most at SS).
+       SS on two routed nets of ``ICGx2`` gates (64.0 ps). The ECO of R15
+       and of the release run R16 upsized them, and the check passed
+       (58.8 ps at most at SS).
    * - DR-22
      - The stage budget of 250 ps was 55 to 100 ps short. Costed from the
        tables in LVT, trunk, root gate, three distribution stages, leaf
@@ -217,7 +218,7 @@ the top-level testbench (``+test=NAME``).
        is padded last by what remains.
      - Stage table in the specification (section "Clock tree"). R13 and
        R14: latest sink 322.1 ps at SS before padding, 340.8 ps after, on
-       the flow's estimate. R15, routed: latest sink 346.3 ps at SS,
+       the flow's estimate. R16, routed: latest sink 346.3 ps at SS,
        SLVT cells 0.78%, idle power 5.48% of full load.
    * - DR-23
      - An ``ICGx4`` LVT SRAM gate drives the 25 fF SRAM clock pin with
@@ -229,7 +230,7 @@ the top-level testbench (``+test=NAME``).
        their own one level up, sized and padded toward a 30 ps lead on the
        registers that write the SRAM.
      - R13 and R14: SRAM leads 17.5 to 33.9 ps at SS on the flow's
-       estimate (bank 2 under the 20 ps planned). R15's clock report: SRAM
+       estimate (bank 2 under the 20 ps planned). R16's clock report: SRAM
        clock pins 279.2 to 304.3 ps at SS against flops 284.8 to 346.3 ps,
        SRAM pin slew within the slew check at SS, TT and FF.
    * - DR-24
@@ -240,7 +241,7 @@ the top-level testbench (``+test=NAME``).
      - Minor
      - An always-on branch beside the root gates, behind a buffer of about
        a root gate's delay, with its own distribution.
-     - R13: arrival table rows ``aon``. R15's clock report row "clk,
+     - R13: arrival table rows ``aon``. R16's clock report row "clk,
        before any gate": 118 sinks at 285.9 to 336.1 ps at SS, 223.1
        to 258.5 at TT and 189.2 to 215.6 at FF.
    * - DR-25
@@ -250,6 +251,6 @@ the top-level testbench (``+test=NAME``).
      - Minor
      - The tree hook builds the tree and replaces the builder's command
        for the rest of the stage.
-     - Tree log of R13 and of R14: "built by flow/clock_tree.tcl, builder
-       not run", and only ``clock_trunk`` and its pad between the pin and
-       the root gates.
+     - Tree log of R13, R14 and R16: "built by flow/clock_tree.tcl,
+       builder not run", and only ``clock_trunk`` and its pad between the
+       pin and the root gates.

@@ -8,9 +8,8 @@ radio unit, each time-shared over four chains by software through
 ``CHAIN``. The ports and registers are given in *DPD coefficient estimator
 interface*.
 
-The figures below are those of run R15, which signed off, unless a row
-says otherwise. Release 1.0 waits for one ``make signoff`` of the release
-commit from a clean checkout, which can change them slightly.
+The figures below are those of run R16, the ``make signoff`` of release
+1.0 from a clean checkout, which signed off.
 
 Hand-off views
 --------------
@@ -50,7 +49,7 @@ abstract, the clock report's rows and the GDS's top cell and SRAM
 references. It times the corner's model in a wrapper and the routed
 layout with the corner's parasitics, and compares them bit by bit. A
 model arc that leaves the layout by more than 1 ps on an input or 3 ps on
-an output fails the check. It passed at SS, TT and FF on R15's views.
+an output fails the check. It passed at SS, TT and FF on R16's views.
 
 Pins
 ----
@@ -58,7 +57,7 @@ Pins
 ==========  ======================================================  =====  =====================================
 Edge        Pins                                                    Layer  Span
 ==========  ======================================================  =====  =====================================
-West        ``coef_data[35]`` to ``[0]``, ``coef_valid``,           M4     y 43.0 to 122.24 um (R15: 43.020 to
+West        ``coef_data[35]`` to ``[0]``, ``coef_valid``,           M4     y 43.0 to 122.24 um (R16: 43.020 to
             ``coef_ready``, ``ref_valid``, ``ref_data[63]`` to             122.220 um)
             ``[0]``, south to north
 South       ``obs_valid``, ``obs_data``                             M5     x 197.76 to 231.664 um
@@ -83,12 +82,12 @@ is planned at 350 ps at SS to match the actuator.
 The top must deliver ``clk`` at the block's pin with the actuator's clock
 latency at its port registers less the block's mean arrival, at each
 corner. With both blocks at 350 ps the two clock pins are balanced. In
-R15 the block's registers see ``clk`` 292.4 ps after its pin at SS on
+R16 the block's registers see ``clk`` 292.4 ps after its pin at SS on
 average, as sign-off counts it, and the latest sink 346.3 ps after it
 with OCV.
 
 =========================================  ===========  ===========  ===========
-R15 arrival after the clock pin, ps        SS           TT           FF
+R16 arrival after the clock pin, ps        SS           TT           FF
 =========================================  ===========  ===========  ===========
 Mean over the ``clk`` registers            292.4        230.5        197.8
 Mean over the ``pclk`` registers           95.4         73.0         60.9
@@ -123,11 +122,11 @@ Port budgets
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R``. Outputs load 4 fF on the west
 edge and 10 fF elsewhere. Minimum input and output delays are 0. The
-slack is that of the flat layout at SS with R15's parasitics, as sign-off
+slack is that of the flat layout at SS with R16's parasitics, as sign-off
 counts it.
 
 ==================  ===========  =====================  ==================
-Interface           Clock        Budget                 R15 slack at SS
+Interface           Clock        Budget                 R16 slack at SS
 ==================  ===========  =====================  ==================
 Reference tap       ``clk``      input 375 ps           298.2 ps
 Observation         ``clk``      input 515 ps           184.2 ps
@@ -159,7 +158,7 @@ block on M8 or M9 otherwise.
 
 The static IR-drop limit of 3% per rail is the block's own share. The SoC
 top adds its own drop at the block's M9 pins, so the two levels' shares
-must add up to the SoC's budget. R15 drops 1.01% on ``VDD`` and 1.10% on
+must add up to the SoC's budget. R16 drops 1.01% on ``VDD`` and 1.10% on
 ``VSS`` (6.3 and 6.9 mV) with ideal supplies at the pins and 1.2 mW for
 each 256x64 SRAM and 0.7 mW for each 256x32 SRAM when active.
 
@@ -214,10 +213,10 @@ following figures rest on it and are estimates:
 
 The port arcs compared by the read-back do not pass through an SRAM.
 
-Views of R15
+Views of R16
 ------------
 
-Every view was written from R15's ECO database and read back at SS, TT
+Every view was written from R16's ECO database and read back at SS, TT
 and FF. The abstract holds ``VDD`` and ``VSS`` on their M9 stripes only
 and obstructions on M1 to M7, both inside the outline (R10's abstract had
 supply shapes on six layers and boxes past the die, and failed).
@@ -239,10 +238,8 @@ Not checked
 * The GDS was checked for its top cell and its SRAM references only, not
   against the abstract shape by shape.
 * The netlist was not simulated at the top. The block's own scan shift and
-  four-state simulations passed on R15's netlist.
+  four-state simulations passed on R16's netlist.
 * Sign-off's DRC deck ran on 92 of the die's 459 windows, and its markers
   in 14 rules that stock blocks break too were not judged.
 * Signal integrity, electromigration and dynamic IR drop were not
   analyzed.
-* R15's stages up to the routed database were R14's, taken by their
-  build digests, not rebuilt from a clean checkout of R15's commit.

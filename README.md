@@ -2,47 +2,48 @@
 
 `dpd_est` estimates the coefficients of a memory polynomial for one transmit chain of a wideband digital predistortion path with undersampled observation. It captures 8,192 reference samples and the 1,024 observation samples aligned to them in 20 SRAMs, replays the reference at one sample per cycle through a basis generator, a band-limiting decimator, an error former and a complex LMS array, and sends the coefficients to the actuator over a 36-bit valid/ready port. It is one flat ASAP7 block clocked at 1.0625 GHz (941 ps), with an APB slave on its own 100 MHz clock. TAPS, the number of memory taps and LMS lanes, is 3: the value whose synthesized cell count lies nearest the planned 50,000.
 
-![Routed layout, run R15](runs/r15_routed.png)
+## Release 1.0
 
-Run R15 ended `SIGNOFF PASS` with 28 checks passed, and every project script passed on its database. R15 is `make signoff` at commit `b023b1c`: it took the stages up to the routed database from R14 (a clean checkout of `a604077`, whose stage inputs are the same), and ran the ECO, sign-off, the scripts and the views itself. `signoff run --release` on R15's database, from this checkout, also ended `SIGNOFF PASS` (29 checks, the lock and the record compared). A `make signoff` of one commit from a clean checkout, which release 1.0 needs, has not been run since, so the release is not made yet. `make signoff` takes about 4.5 hours on 8 threads.
+Release 1.0 is commit `0f2e19f`, signed off by run R16: `make signoff` on a clean checkout of that commit, from synthesis to the GDS, the ECO, `signoff run`, the project's scripts and the hand-off views, on 8 threads in 4.2 hours. It ended `SIGNOFF PASS` with 28 checks passed and every project script passing. `signoff run --release` on R16's database then ended `SIGNOFF PASS` with 29 checks passed, with the specification's limits and the record in `runs/signoff.csv` compared. Commits after `0f2e19f` change only this README, the documents and the run records, none of which the build reads.
 
-## RTL freeze
+![Routed layout, run R16](runs/r16_routed.png)
 
-The RTL is frozen at commit `5d9ee1d`, and the outline with it: die and core 264.384 x 165.240 um, 43,686.8 um2. From here on an RTL change needs a reason from a report, a review finding or a failing test.
+### Targets
 
-## Targets
-
-Figures are from R15 unless the row says otherwise. Timing, power and drop come from `signoff run` with extracted parasitics; the clock, hold-buffer, SLVT, idle-power and utilization figures come from the project's own scripts on the same database.
+Every figure is from R16. Timing, power and drop come from `signoff run` with extracted parasitics; the clock, hold-buffer, SLVT, idle-power and utilization figures come from the project's own scripts on the same database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS with OCV | `func` slack +28.3 ps at SS | R15 |
-| Hold | 0 ps at FF | +6.2 ps at FF | R15 |
-| LMS update rate | `cycles_per_update` at most 8.005 | 8.000 | R15 (bench `workload`) |
-| Outline | 1.6:1, long side east-west, 52% at the start | 264.384 x 165.240 um, 52.55% at floorplan, 54.0% routed | R15 |
-| Cell count | about 79,000 at TAPS 3 (the first estimate of 50,000 took a full adder as one cell where the flow maps three, and left out the decimator's delay line, clock gates and buffers) | 78,785 at synthesis, 81,815 placed | R15 |
-| Core-clock skew | 80 ps at SS | 67.0 ps: flops 284.8 to 346.3 ps, SRAM clock pins 279.2 to 304.3 ps | R15 |
-| Insertion delay | 350 ps at SS, root gates included | latest sink 346.3 ps | R15 |
-| West port registers | 320 to 350 ps at SS | 322.4 to 345.0 ps | R15 |
-| Port registers around their mean | 30 ps at SS, TT and FF | 14.7 ps at SS, 11.1 at TT, 9.3 at FF (`pclk`: 19.1, 14.6, 12.2) | R15 |
-| Clock-pin slew | 60 ps at TT (sign-off), 60 ps at every tree pin, corner and mode (own check) | 36.1 ps at TT (sign-off); 58.8 ps at SS, 55.9 at TT, 55.4 at FF over 9,031 tree pins in both modes | R15 |
-| Hold buffers | under 10% of cell area | 1.15% (1,701 buffers) | R15 |
-| Idle power | at most 15% of full load at SS | 5.48% (1.33 of 24.31 mW, standard cells) | R15 |
-| SLVT cells | at most 28% | 0.78% (641 cells) | R15 |
-| Static IR drop | 3% per rail | 1.10% on `VSS` (6.9 mV), 1.01% on `VDD`, SRAM power from the specification's figures | R15 |
-| Layout | no router or deck marker beyond a stock block's | none; LVS clean with the SRAMs as black boxes | R15 |
+| Core clock, setup | 941 ps at SS with OCV | `func` slack +28.3 ps at SS | R16 |
+| Hold | 0 ps at FF | +6.2 ps at FF | R16 |
+| LMS update rate | `cycles_per_update` at most 8.005 | 8.000 | R16 (bench `workload`) |
+| Outline | 1.6:1, long side east-west, 52% at the start | 264.384 x 165.240 um, 52.55% at floorplan, 54.0% routed | R16 |
+| Cell count | about 79,000 at TAPS 3 (the first estimate of 50,000 took a full adder as one cell where the flow maps three, and left out the decimator's delay line, clock gates and buffers) | 78,785 at synthesis, 81,815 placed | R16 |
+| Core-clock skew | 80 ps at SS | 67.0 ps: flops 284.8 to 346.3 ps, SRAM clock pins 279.2 to 304.3 ps | R16 |
+| Insertion delay | 350 ps at SS, root gates included | latest sink 346.3 ps | R16 |
+| West port registers | 320 to 350 ps at SS | 322.4 to 345.0 ps | R16 |
+| Port registers around their mean | 30 ps at SS, TT and FF | 14.7 ps at SS, 11.1 at TT, 9.3 at FF (`pclk`: 19.1, 14.6, 12.2) | R16 |
+| Clock-pin slew | 60 ps at TT (sign-off), 60 ps at every tree pin, corner and mode (own check) | 36.1 ps at TT (sign-off); 58.8 ps at SS, 55.9 at TT, 55.4 at FF over 9,031 tree pins in both modes | R16 |
+| Hold buffers | under 10% of cell area | 1.15% (1,701 buffers) | R16 |
+| Idle power | at most 15% of full load at SS | 5.48% (1.33 of 24.31 mW, standard cells) | R16 |
+| SLVT cells | at most 28% | 0.78% (641 cells) | R16 |
+| Static IR drop | 3% per rail | 1.10% on `VSS` (6.9 mV), 1.01% on `VDD`, SRAM power from the specification's figures | R16 |
+| Layout | no router or deck marker beyond a stock block's | none; LVS clean with the SRAMs as black boxes | R16 |
 
 The SRAM timing views are typical only, so paths through the macros, their power and the drop are estimates.
 
-## Open
+### Open
 
-- Release 1.0 needs one `make signoff` of the release commit from a clean checkout. R15 reused R14's stages up to the routed database, so it does not stand for one.
 - Two SRAMs of reference bank 2 lead their writers by 17.5 and 18.3 ps at SS on the tree's estimate, under the 20 ps that the specification plans, because their group's buffer is at its smallest size. No target or check fails on it.
 - The `mem` branch's west distribution net has 58.8 ps of slew at SS, inside the 60 ps limit, and its `BUFx24` driver is already the largest buffer.
 - The LEF abstract shows the grid only as the M9 pins, so the M8 straps are not in it (see *Integration notes*).
 - Two mutants of the control draw survive, with the reason no port test can reach them in *Verification*.
 - The scan inputs are false paths in `func`, with a proof per scan cell (`scripts/prove_scan_in_func.sh`). The flow's own SDC, not sign-off's, leaves `scan_en` without a setup check.
 - The block is one level, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit `5d9ee1d`, and the outline with it: die and core 264.384 x 165.240 um, 43,686.8 um2. From here on an RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Layout of the repository
 
