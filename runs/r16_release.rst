@@ -95,10 +95,10 @@ Router markers                      0               0
 Views, model against layout         2.30 ps         2.30 ps
 ==================================  ==============  ==============
 
-What was not run
+Open and not run
 ----------------
 
-The mutant draw leaves two survivors of the control draw (91 and 108),
-within the bar of 14 of 20. The reasons no port test can show them are in
+The control draw of mutants caught 18 of 20, against a bar of 14. The
+reasons no port test can show the two survivors (91 and 108) are in
 *Verification*. The items listed under *Not checked* in the integration
 notes were not run on R16 either.
