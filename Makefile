@@ -110,7 +110,8 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.digest
 # placement
 
 $(STAMPS)/place.digest: $(STAMPS)/floorplan.done FORCE
-	$(call digest,$(STAMPS)/floorplan.digest flow/global_place.tcl flow/resize.tcl flow/supplies.tcl flow/scan_stitch.tcl)
+	$(call digest,$(STAMPS)/floorplan.digest flow/global_place.tcl flow/resize.tcl flow/supplies.tcl flow/post_global_place.tcl \
+	  flow/spares.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/place.done: $(STAMPS)/place.digest
 	$(ORFS) do-place

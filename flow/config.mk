@@ -67,9 +67,14 @@ export PRE_GLOBAL_PLACE_TCL   = flow/global_place.tcl
 export PRE_RESIZE_TCL         = flow/resize.tcl
 export POST_DETAIL_PLACE_TCL  = flow/supplies.tcl
 
-# scan chains, stitched by location after global placement
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
-export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
+# spare cells and scan chains, placed and stitched after global placement
+export POST_GLOBAL_PLACE_TCL  = flow/post_global_place.tcl
+export SPARE_CELLS            = INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1 MAJx2 BUFx4 SDFHx1 SDFHx1
+export SPARE_PITCH_UM         = 30
+export SPARE_MIN_REGION_UM    = 4
+export SPARE_ALWAYS_ON_GROUPS = 2
+export SPARE_PCLK_GROUPS      = 2
+export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_R
 
 # clock tree, routing and final layout
 include flow/backend.mk

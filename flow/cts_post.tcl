@@ -1,5 +1,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# spare flops, hung on their leaf buffers by the tree, are held from here on
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "clock tree: $spare_flops spare flops set dont_touch"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_branches slow

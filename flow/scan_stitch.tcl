@@ -24,9 +24,10 @@ proc hilbert_index {order x y} {
 }
 
 # scan flops and their clocks
+# Spare flops stay out of the chains, so that an ECO can take one without cutting a chain.
 set flops {clk {} pclk {}}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [$inst getName]

@@ -278,9 +278,16 @@ proc scan_loads {net} {
   }
   return $loads
 }
+# spare flops are counted apart and must stay out of every chain
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_flops $inst 1
+  } else {
     dict set scan_flops $inst [clock_source [$inst findITerm CLK]]
   }
 }
@@ -301,6 +308,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     set flop [[lindex $inputs 0] getInst]
+    if {[dict exists $spare_flops $flop]} {
+      fail "scan chain $chain holds spare flop [$flop getName]"
+      break
+    }
     if {[dict exists $chained $flop]} {
       fail "scan flop [$flop getName] is in chains [dict get $chained $flop] and $chain"
       break
@@ -391,5 +402,5 @@ if {[llength $failures]} {
   puts "floorplan check failed: [llength $failures] problems"
   exit 1
 }
-puts [format "floorplan check passed: utilization %.1f%% at floorplan, north gap %.2f um, south pin gap %.2f um, scan chains of %s flops" \
-  $utilization $north_gap $south_gap [join $lengths /]]
+puts [format "floorplan check passed: utilization %.1f%% at floorplan, north gap %.2f um, south pin gap %.2f um, scan chains of %s flops, %d spare flops in none" \
+  $utilization $north_gap $south_gap [join $lengths /] [dict size $spare_flops]]

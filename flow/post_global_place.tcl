@@ -1,0 +1,2 @@
+source flow/spares.tcl
+source flow/scan_stitch.tcl
