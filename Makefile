@@ -152,6 +152,15 @@ image:
 	IMAGE_ODB=$(IMAGE_ODB) IMAGE_FILE=$(abspath $(IMAGE_FILE)) IMAGE_WIDTH=800 IMAGE_ROUTED=$(IMAGE_ROUTED) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl
 
+# the abstract in a small top, routed from the top's edge to every signal pin; outside make signoff
+# The thread count is fixed, because the detailed router's result depends on it.
+.PHONY: abstract-top
+abstract-top:
+	@mkdir -p build/abstract_top
+	TOP_LEF=build/views/dpd_est.lef TOP_LIBERTY=build/views/dpd_est_SS.lib TOP_WORK=build/abstract_top \
+	  TOP_PLATFORM=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init -threads 4 flow/abstract_top.tcl \
+	  2>&1 | tee build/abstract_top/abstract_top.log
+
 FORCE:
 
 include flow/backend.make

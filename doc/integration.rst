@@ -147,14 +147,20 @@ own wire from the output buffer to the pin.
 Supplies and IR drop
 --------------------
 
-``VDD`` and ``VSS`` are pins on M9 (12 ``VDD`` and 13 ``VSS`` stripes,
-1.6 um wide at a pitch of 21.6 um, north to south across the block). M8
-and M9 carry the block's own grid, so the top routes no signal over the
-block above M7. The abstract obstructs M1 to M7 only and shows the grid
-only as the M9 pins, so the M8 straps (1.6 um at a pitch of 21.6 um, offset
-4.0 um, east to west) and the M9 between the pins are not in the LEF. A top
-grid over the block must line up with them, and no top wire may cross the
-block on M8 or M9 otherwise.
+``VDD`` and ``VSS`` are pins on M9 (12 ``VDD`` and 13 ``VSS`` stripes, 1.6
+um wide at a pitch of 21.6 um, north to south across the block). M8 and M9
+carry the block's own grid, so the top routes no signal over the block
+above M7. The abstract obstructs every layer from M1 to M9 over the whole
+outline, M8 and the M9 between the supply pins included, and leaves only a
+cut-out around each pin clear. The cut-out is one routing pitch of its
+layer, or the kit's spacing beside a wide shape where that is larger,
+because the top's router takes the obstruction for wide metal. It is 72 nm
+around the west M4 pins and the north and south M5 pins, and 1 um on each
+side of the M9 stripes. The via layers are not obstructed, since one of
+the two metals of any via inside the outline is obstructed there. A top
+wire can therefore reach a signal pin only on the pin's own layer and
+track from outside the outline. A top grid can meet the M9 stripes at the
+north and south edges, or from the layer above.
 
 The static IR-drop limit of 3% per rail is the block's own share. The SoC
 top adds its own drop at the block's M9 pins, so the two levels' shares
@@ -233,8 +239,10 @@ Not checked
   and ``coef_ready`` inputs, clock to output on the coefficient outputs and
   the clock tree path were.
 * No model was written or read for the ``shift`` mode.
-* The abstract was not placed in a top or abutted to the actuator's
-  abstract, and no top-level DRC was run.
+* The abstract was placed only in the small top of run R17, which routes a
+  wire from its edge to every signal pin. It was not abutted to the
+  actuator's abstract, no top grid was connected to the M9 pins, and no
+  top-level DRC deck was run.
 * The GDS was checked for its top cell and its SRAM references only, not
   against the abstract shape by shape.
 * The netlist was not simulated at the top. The block's own scan shift and

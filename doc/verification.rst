@@ -320,7 +320,8 @@ Failing inputs
 
 Each script was run once on a bad input and failed as below. The clock,
 target and power scripts were run on the placed database of the TAPS 3
-build, the floorplan check on the placed database of R06.
+build, the floorplan check on the placed database of R06, and the view
+read-back at SS on R16's views with the abstract written as in R17.
 
 =========================  ======================================================  =======================================================
 Script                     Bad input                                               Output
@@ -335,6 +336,10 @@ Script                     Bad input                                            
                            ``hold999999``                                          ``TARGET CHECKS FAIL``
 ``power_windows.sh``       ``--max-pct 1``                                         ``idle standard-cell power 1.78% of full load at SS,
                                                                                    limit 1% FAIL``
+``read_views.tcl``         ``tests/cases/views_west_pin_moved.tcl``: the           ``the abstract's west pins leave the order of
+                           abstract's ``ref_data[40]`` moved 1.536 um north        west_pins.txt at entry 63 ...``, ``READ VIEWS FAIL``
+``read_views.tcl``         ``tests/cases/views_no_m8_obstruction.tcl``: the        ``M8 is neither pin nor obstruction outside the pin
+                           abstract without its M8 obstruction                     cut-outs on 43686.812 um2 ...``, ``READ VIEWS FAIL``
 ``check_floorplan.tcl``    ``tests/cases/floorplan_macro_turned.tcl``: reference   ``reference bank 5 is R180, planned R0`` and five
                            bank 5 turned to R180 and no longer fixed               more, ``floorplan check failed: 6 problems``
 ``check_floorplan.tcl``    ``tests/cases/scan_chain_cut.tcl``: the 500th flop of   ``1020 scan flops are in no chain``, ``clk scan

@@ -39,6 +39,8 @@ R15    R14 from the ECO, clock-net     sign-off     +28.3     0          +6.2   
        slew repair
 R16    release 1.0, clean checkout     sign-off,    +28.3     0          +6.2    0         0      23,403, 54%
        of ``0f2e19f``                  release
+R17    R16 ECO database, abstract      small top,   --        --         --      0         0      --
+       with pin cut-outs, M1 to M9     route
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 ``signoff.csv`` holds the main figures of R16, the release run, written
@@ -61,3 +63,4 @@ Records
 * R10E: *Hold ECO on R10's routed database*
 * R14 and R15: *Sign-off with the scripted clock tree*
 * R16: *Release run*
+* R17: *Abstract in a small top*

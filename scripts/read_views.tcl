@@ -365,9 +365,13 @@ if {[lsort [dict keys $supplies]] ne {VDD VSS} || [dict get $supplies VDD] ne "P
   fail "supply pins are [dict get $supplies], expected VDD (POWER) and VSS (GROUND)"
 }
 
-# obstructions: routing and cut layers from M1 to M7 only
-set signal_levels [lmap layer {M1 M7} {[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel}]
+# obstructions: every routing layer from M1 to M9 is pin or obstruction over the outline, but for
+# a clear cut-out around each pin of the larger of one routing pitch and the layer's spacing beside
+# a wide shape
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer M9] getRoutingLevel]
 set other_layers {}
+set obstructions {}
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
   set name [$layer getName]
@@ -379,15 +383,16 @@ foreach box [$master getObstructions] {
     dict set other_layers $name 1
     continue
   }
-  if {$level < [lindex $signal_levels 0] || $level > [lindex $signal_levels 1]} {
-    dict set bad_obstructions $name 1
+  if {$level > $top_level} {
+    dict set high_obstructions $name 1
   }
   if {![inside $box]} {
     dict set outside_obstructions $name 1
   }
+  dict lappend obstructions $name [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[info exists bad_obstructions]} {
-  fail "obstructions on [join [dict keys $bad_obstructions] {, }], outside M1 to M7"
+if {[info exists high_obstructions]} {
+  fail "obstructions on [join [dict keys $high_obstructions] {, }], above M9"
 }
 if {[info exists outside_obstructions]} {
   fail "obstructions on [join [dict keys $outside_obstructions] {, }] reach outside the outline"
@@ -395,6 +400,50 @@ if {[info exists outside_obstructions]} {
 if {[dict size $other_layers]} {
   note "obstructions also on the non-routing layers [join [dict keys $other_layers] {, }]"
 }
+
+set pin_shapes {}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      dict lappend pin_shapes [[$box getTechLayer] getName] [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc describe_rectangles {rects} {
+  set area 0.0
+  foreach rect $rects {
+    set area [expr {$area + [um [expr {[$rect xMax] - [$rect xMin]}]] * [um [expr {[$rect yMax] - [$rect yMin]}]]}]
+  }
+  set rect [lindex $rects 0]
+  return [format "%.3f um2, first (%.3f, %.3f) to (%.3f, %.3f) um" $area \
+    [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+}
+set outline [odb::newSetFromRect 0 0 [$master getWidth] [$master getHeight]]
+set covered_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
+    continue
+  }
+  set name [$layer getName]
+  set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
+  set clearance [expr {max($pitch, [$layer getSpacing [$master getWidth] [$master getHeight]])}]
+  set pins [odb::orSets [expr {[dict exists $pin_shapes $name] ? [dict get $pin_shapes $name] : {}}]]
+  set reserved [odb::bloatSet $pins $clearance]
+  set obstructed [odb::orSets [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]]
+  set before [llength $failures]
+  set uncovered [odb::getRectangles [odb::subtractSet $outline [odb::orSet $reserved $obstructed]]]
+  if {[llength $uncovered]} {
+    fail "$name is neither pin nor obstruction outside the pin cut-outs on [describe_rectangles $uncovered]"
+  }
+  set blocked [odb::getRectangles [odb::andSet $obstructed $reserved]]
+  if {[llength $blocked]} {
+    fail "$name is obstructed on pins or their cut-outs on [describe_rectangles $blocked]"
+  }
+  if {[llength $failures] == $before} {
+    lappend covered_layers $name
+  }
+}
+note "obstructions: [join $covered_layers {, }] covered outside the cut-outs around [llength [$master getMTerms]] pins"
 
 # west pin order: the file against the actuator's order and the abstract
 set expected {}
