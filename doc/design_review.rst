@@ -6,8 +6,10 @@ readers who had no part in it, working concrete cases through it. A second
 reading of the plan added the cases DR-18 to DR-20. After the first full
 pass the clock plan was changed to a tree balanced by construction, and a
 reading of that change, costed from the kit's SS, TT and FF tables, found
-DR-21 to DR-25. Each finding below has
-its fix and the test or run that covers it. The bench runs are those of
+DR-21 to DR-25. Release 1.1 added spare cells, an abstract of every layer
+and margin on the clock nets, and a reading of that plan against the
+release 1.0 scripts and records found DR-26 to DR-31. Each finding below
+has its fix and the test or run that covers it. The bench runs are those of
 the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -254,3 +256,72 @@ the top-level testbench (``+test=NAME``).
      - Tree log of R13, R14 and R16: "built by flow/clock_tree.tcl,
        builder not run", and only ``clock_trunk`` and its pad between the
        pin and the root gates.
+   * - DR-26
+     - Spare flops created ``dont_touch`` stop the tree script, which
+       disconnects and reconnects every clock pin that it hangs on a leaf
+       buffer (ODB-0370, ODB-0369). Scan stitching also chained every
+       ``SDFH`` cell, spares included.
+     - Serious
+     - Spare flops are fixed but take ``dont_touch`` only in the tree
+       stage's last hook, after they hang on their leaf buffers. Ties and
+       supplies are connected before the gates take ``dont_touch``. Scan
+       stitching leaves every ``spare_*`` cell out, and the floorplan
+       check fails a spare in a chain.
+     - R18: placement log "54 groups, 10 in 9 channels, 864 cells, 108
+       flops", tree log "108 spare flops on the nearest ungated leaf
+       buffer of their branch" and "108 spare flops set dont_touch".
+       Floorplan check on R18's placement: 7 clk chains of 1,029 to 1,030
+       flops, "108 spare flops in none"; bad input
+       ``tests/cases/floorplan_spare_in_chain.tcl`` fails it.
+   * - DR-27
+     - The plan left a spacing ring around the M9 supply pins open while
+       its own read-back fails any uncovered point, and the read-back still
+       failed every obstruction outside M1 to M7. Whole-layer obstructions
+       over pins are known to stop a top's pin access on this kit.
+     - Serious
+     - One rule on every layer from M1 to M9: pin or obstruction, except a
+       cut-out around each pin. The read-back applies the same rule. A
+       cut-out of one pitch stopped pin access with DRT-0073, so the
+       cut-out is the larger of one pitch and the layer's spacing beside a
+       wide shape (72 nm on M4 to M7).
+     - R17: the small top routes a wire to all 239 signal pins with 0
+       markers. The read-back passes on the new abstract and fails on
+       release 1.0's LEF and on ``tests/cases/views_no_m8_obstruction.tcl``.
+   * - DR-28
+     - ``make signoff`` ran ``signoff run`` first and built the views last,
+       so on a clean checkout the ``rebuilt`` check found no built view,
+       and in a used tree it compared the previous run's views.
+     - Serious
+     - ``make signoff`` builds and reads back the views from the ECO's
+       database before ``signoff run``.
+     - Run R19, a clean-checkout ``make signoff``.
+   * - DR-29
+     - A regular 30 um grid puts groups in only four of the nine bank
+       channels, and the registers at the SRAM inputs, the farthest
+       channel cells, were 45 to 60 um from a group.
+     - Serious
+     - One group per 60 um of every bank channel, found by query, and the
+       grid only over the other rows. The spare report gives the groups per
+       channel and the largest distance from a logic cell to a group.
+     - Spare report on R18's placement; bad input
+       ``tests/cases/spares_channel_group_removed.tcl`` fails it.
+   * - DR-30
+     - Every spare flop was on ``clk``, so a fix in the register file on
+       ``pclk`` would have to move a flop's clock pin to a ``pclk`` net and
+       change two tree nets.
+     - Serious
+     - The two groups nearest the register file hang their flops on
+       ``pclk`` leaf buffers, and the two nearest the control logic on the
+       always-on branch.
+     - Spare report by clock branch on R18 and R19.
+   * - DR-31
+     - The bank-2 SRAM lead cannot be mended at its group's root, because
+       that buffer also serves another slice, and a pad only delays the
+       SRAM clock. Split ``mem`` drivers at the largest size would leave
+       no size free.
+     - Minor
+     - One SRAM group per facing pair, each with its own buffer sized
+       toward its own writers. The half level's drivers are ``BUFx16f``,
+       one for each side of the half.
+     - R18 tree log: SRAM leads at SS on the tree's estimate. R19's slew
+       report: each clock net's driver and size.

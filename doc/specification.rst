@@ -776,7 +776,8 @@ Root gate              ``ICGx4`` (``cap``,         die centre                   
                        ``est``, ``mem``), or the
                        always-on ``BUFx4f``
 Centre                 ``BUFx24``                  beside its root                      25 + 11 ps wire
-Half                   ``BUFx24``                  centre of the west or east half      30 + 6 ps wire
+Half                   ``BUFx16f``, one for each   centre of the west or east half      see R18
+                       side
 Quadrant               ``BUFx24``                  centre of the quadrant               28 + 11 ps wire
 Region                 ``BUFx12`` to ``BUFx24``    centre of one of 16 regions          29 + 2 to 5 ps
 Driver                 clock gate ``ICGx2`` to     centroid of its leaf buffers         21 to 27 ps
@@ -789,8 +790,13 @@ Leaf                   ``BUFx2`` to ``BUFx6f``     centroid of at most 20 flops 
 Each branch below a root gate, and the always-on branch of the control
 state machine, the synchronizers and the gate-enable flops, has its own
 centre, half, quadrant and region buffers, created only where the branch
-has drivers. A region with more than 8 drivers, and a quadrant or half
-with more than 4 buffers below it, gets a second buffer at the same place.
+has drivers. A region with more than 8 drivers, and a quadrant with more
+than 4 buffers below it, gets a second buffer at the same place. A half
+gets one driver for its north side and one for its south side, and more
+where a side's loads span over 60 um, all at the half's centre. Release
+1.0 drove each half's loads north and south of its centre from one
+``BUFx24``, and the ``mem`` branch's west net ended at 58.8 ps of slew at
+SS with no larger size left.
 Every synthesis gate drives exactly one level of leaf buffers, each with
 at most 20 flops within 30 um. A gate with more than 6 leaf buffers, or
 with leaf buffers more than 50 um apart, is cloned (same enable and test
@@ -798,7 +804,11 @@ enable), so that each copy drives one group. Ungated flops are grouped the
 same way behind a buffer of about a gate's delay. After placement the
 cells are sized level by level from the leaves up, toward the level's
 common stage delay, with the slew at every tree pin held under 55 ps at SS
-(the limit is 60 ps). The tree's cells are then fixed in place. The
+(the limit is 60 ps). The half level keeps its ``BUFx16f``, so that the
+ECO's slew repair still has a larger size. Matching it too toward the
+level's common delay slowed the lightly loaded halves, which carry the
+latest sinks, and the tree ended with 88 ps of skew on its estimate (R18,
+second tree). The tree's cells are then fixed in place. The
 routed tree's slew is read again with sign-off's parasitics in the ECO
 stage, and the driver of a net over 55 ps at SS is upsized there.
 
@@ -825,6 +835,61 @@ within 30 ps of their mean arrival at SS, TT and FF.
 
 ``pclk`` gets a trunk buffer at its pin, and its flops the same drivers
 and leaf buffers. It has no skew target of its own.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry groups of spare cells, so that a late functional
+change can be made in the metal layers alone. A group holds the cells that
+a change in this netlist needs, chosen from its own mix: adders are most
+of the datapath, and a full adder maps to two ``XOR2`` and a ``MAJ``.
+
+=====================  =========  ==========================================
+Cell (RVT)             Per group  Share of the placed logic (R16, 79,366)
+=====================  =========  ==========================================
+``INVx2``              2          ``INV`` 13.6%
+``NAND2x1``            2          ``NAND2`` 8.0%
+``NOR2x1``             2          ``NOR2`` 8.5%
+``AOI22x1``            1          ``AO``, ``AOI``, ``OA``, ``OAI`` 26%; an
+``OAI22x1``            1          input tied gives the 21 forms
+``XOR2x1``             1          ``XOR2`` 16.8%
+``XNOR2x1``            1          ``XNOR2`` 2.9%
+``MAJx2``              1          ``MAJ`` 4.5%
+``BUFx4``              1          ``BUF`` 5.4%
+``SDFHx1``             2          scan flops 9.3%
+``TIEHIx1``,           1 each     ties for the group's inputs
+``TIELOx1``
+=====================  =========  ==========================================
+
+A group is 16 cells in one row, 8.0 um long and 2.16 um2. The groups are
+placed by ``flow/spares.tcl`` after global placement. Every bank channel
+gets one group per 60 um of its length at even steps along its middle,
+which is one in each reference channel and two in the observation
+channel, because the channel rows lie between the points of any regular
+grid and hold the registers at the SRAM inputs. The rest of the rows gets
+groups at the centres of a grid of at most 30 um in each rectangle of free
+rows. A logic cell is then at most about 20 um from a group. Each group
+stands on the nearest free run of sites in one row.
+
+Every input is tied through the group's own tie cells (``NAND`` and
+``AOI`` inputs high, the others low) and every output is left open. The
+flops have ``D``, ``SI`` and ``SE`` tied low and no reset. They are clock
+sinks like any flop: the two groups nearest the control logic on the
+always-on branch, the two nearest the register file on ``pclk``, and the
+rest on the ``est`` branch. The tree hangs each spare flop on the nearest
+ungated leaf buffer of its branch, so a flop taken into use is clocked
+whenever its branch is, and an ECO that uses it changes no tree net. A
+region holding only spares would otherwise get its own lightly loaded
+leaf, driver and region buffer, and those flops arrived 15 ps ahead of
+every other sink on the tree's estimate (R18, first tree). Gates and ties are fixed and
+``dont_touch`` once their ties and supplies are connected. The flops are
+fixed but take ``dont_touch`` only after the tree is built, since the tree
+reconnects every clock pin that it hangs on a leaf buffer and the database
+refuses that on a ``dont_touch`` cell. Scan stitching leaves every cell
+named ``spare_*`` out of the chains, so a spare flop taken into use is an
+unscanned flop, which its ECO must list. The spares stay in the final
+netlist and the GDS, and the project's scripts count them apart from the
+logic.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -87,6 +87,72 @@ foreach macro [$block getInsts] {
 }
 puts "clock tree: [llength $sram_gates] SRAM gates $::env(CLOCK_SRAM_GATE) beside their macros"
 
+# SRAM groups
+# The gates of a facing pair stand a channel apart and share their writers, so each pair gets a
+# buffer of its own, sized toward its own writers. Gates closer than CLOCK_SRAM_GROUP_UM form a group.
+set sram_groups {}
+foreach gate $sram_gates {
+  lassign [location $gate] x y
+  set joined -1
+  foreach index [lsearch -all [lmap group $sram_groups {lindex $group 0}] *] {
+    foreach member [lindex $sram_groups $index] {
+      lassign [location $member] member_x member_y
+      if {abs($x - $member_x) + abs($y - $member_y) <= $::env(CLOCK_SRAM_GROUP_UM)} {
+        set joined $index
+      }
+    }
+  }
+  if {$joined < 0} {
+    lappend sram_groups [list $gate]
+  } else {
+    lset sram_groups $joined [concat [lindex $sram_groups $joined] [list $gate]]
+  }
+}
+set sram_group_key {}
+foreach group $sram_groups index [lsearch -all [lmap group $sram_groups {lindex $group 0}] *] {
+  set key "[region_of {*}[centroid [lmap gate $group {location $gate}]]]_sram_$index"
+  foreach gate $group {
+    dict set sram_group_key $gate $key
+  }
+}
+puts "clock tree: [llength $sram_groups] SRAM groups of [join [lsort -unique [lmap group $sram_groups {llength $group}]] { or }] gates"
+
+# Spare flops join the nearest ungated leaf net of their branch, so that a flop taken into use is
+# clocked whenever its branch is. A region with only spares would get a lightly loaded leaf,
+# driver and region buffer of its own, 15 ps ahead of every other sink.
+proc split_spares {pins} {
+  set logic {}
+  set spares {}
+  foreach pin $pins {
+    if {[string match spare_* [[$pin getInst] getName]]} {
+      lappend spares $pin
+    } else {
+      lappend logic $pin
+    }
+  }
+  return [list $logic $spares]
+}
+proc hang_spares {spares leaves} {
+  if {[llength $spares] && ![llength $leaves]} {
+    error "no ungated leaf buffer for [llength $spares] spare flops"
+  }
+  foreach pin $spares {
+    lassign [location [$pin getInst]] x y
+    set nearest ""
+    set best 1e30
+    foreach leaf $leaves {
+      lassign [location $leaf] leaf_x leaf_y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) < $best} {
+        set best [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        set nearest $leaf
+      }
+    }
+    $pin disconnect
+    $pin connect [[$nearest findITerm Y] getNet]
+  }
+}
+set spare_count 0
+
 # drivers of each branch
 # Every clock pin below a root hangs from exactly one leaf buffer, and every leaf buffer from a
 # driver: a clock gate, a clone of one, or a buffer for the ungated flops of a region.
@@ -95,7 +161,9 @@ set gate_count 0
 set clone_count 0
 dict for {branch root} $roots {
   lassign [clock_loads [[clock_output $root] getNet]] flops gates
+  lassign [split_spares $flops] flops spares
   set branch_drivers {}
+  set branch_leaves {}
 
   set by_region {}
   foreach pin $flops {
@@ -103,6 +171,7 @@ dict for {branch root} $roots {
   }
   dict for {region pins} $by_region {
     set leaves [build_leaves $pins "clock_${branch}_${region}"]
+    lappend branch_leaves {*}$leaves
     set number 0
     foreach group [group_leaves $leaves] {
       set name "clock_${branch}_${region}_driver$number"
@@ -144,6 +213,8 @@ dict for {branch root} $roots {
     incr gate_count
   }
   dict set drivers $branch $branch_drivers
+  hang_spares $spares $branch_leaves
+  incr spare_count [llength $spares]
 }
 puts "clock tree: $gate_count clock gates $::env(CLOCK_GATE), $clone_count clones"
 
@@ -170,7 +241,7 @@ dict for {branch root} $roots {
     }
     foreach child $children {
       if {$level eq "region"} {
-        set key [region_of {*}[location $child]][expr {$child in $sram_gates ? "_sram" : ""}]
+        set key [expr {$child in $sram_gates ? [dict get $sram_group_key $child] : [region_of {*}[location $child]]}]
       } else {
         regexp {r(\d)c(\d)} [dict get $::clock_region $child] -> row column
         set key [dict get [dict create quadrant q[expr {$row / 2}][expr {$column / 2}] \
@@ -181,23 +252,43 @@ dict for {branch root} $roots {
     set buffers {}
     dict for {key children} $groups {
       # a crowded region, quadrant or half gets more than one buffer
+      # A half's loads lie north and south of its centre. One net to all of them ended release 1.0
+      # at 58.8 ps of slew on the largest buffer, so a half gets a driver for each side and more
+      # where a side's loads span over CLOCK_HALF_SPAN_UM.
       set parts {}
       set limit [expr {$level eq "region" ? $::env(CLOCK_REGION_LOADS) : $::env(CLOCK_DISTRIBUTION_LOADS)}]
-      foreach part [bisect [lmap child $children {concat [location $child] [list $child]}] $limit 1e9] {
-        lappend parts [lmap item $part {lindex $item 2}]
+      set sides [list $children]
+      set span 1e9
+      if {$level eq "half"} {
+        set sides [list {} {}]
+        foreach child $children {
+          set side [expr {[lindex [location $child] 1] < $::die_height / 2}]
+          lset sides $side [concat [lindex $sides $side] [list $child]]
+        }
+        set span $::env(CLOCK_HALF_SPAN_UM)
+      }
+      foreach side $sides {
+        if {![llength $side]} {
+          continue
+        }
+        foreach part [bisect [lmap child $side {concat [location $child] [list $child]}] $limit $span] {
+          lappend parts [lmap item $part {lindex $item 2}]
+        }
       }
       set number 0
       foreach part $parts {
         set name clock_${branch}_$key[expr {[llength $parts] > 1 ? "_$number" : ""}]
-        # SRAM gates stand in small groups at the channel mouths, and their buffer stands among them
-        if {[string match *_sram $key]} {
+        # SRAM gates stand in pairs at the channel mouths, and their buffer stands between them
+        if {[string match *_sram_* $key]} {
           set target [centroid [lmap child $part {location $child}]]
         } else {
-          set target [level_centre $level [string map {_sram ""} $key]]
+          set target [level_centre $level $key]
         }
-        set buffer [new_cell [expr {$level eq "region" ? $::env(CLOCK_REGION_BUFFER) : $::env(CLOCK_DISTRIBUTION_BUFFER)}] $name {*}$target]
+        set cell [dict get [dict create region $::env(CLOCK_REGION_BUFFER) quadrant $::env(CLOCK_DISTRIBUTION_BUFFER) \
+          half $::env(CLOCK_HALF_BUFFER)] $level]
+        set buffer [new_cell $cell $name {*}$target]
         if {$level eq "region"} {
-          dict set ::clock_region $buffer [string map {_sram ""} $key]
+          dict set ::clock_region $buffer [lindex [split $key _] 0]
         } elseif {$level eq "quadrant"} {
           regexp {q(\d)(\d)} $key -> row column
           dict set ::clock_region $buffer r[expr {2 * $row}]c[expr {2 * $column}]
@@ -230,10 +321,12 @@ set pclk_net [$pclk_port getNet]
 set pclk_trunk [new_cell $::env(CLOCK_TRUNK_BUFFER) clock_pclk_trunk \
   [expr {[[$pclk_port getBBox] xCenter] / double($dbu)}] [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]]
 lassign [clock_loads $pclk_net] pins gates
+lassign [split_spares $pins] pins spares
 set pclk_trunk_net [new_net clock_pclk_trunk]
 [$pclk_trunk findITerm A] connect $pclk_net
 [$pclk_trunk findITerm Y] connect $pclk_trunk_net
 set leaves [build_leaves $pins clock_pclk]
+set pclk_leaves $leaves
 set number 0
 foreach group [group_leaves $leaves] {
   set name "clock_pclk_driver$number"
@@ -257,6 +350,10 @@ foreach gate $gates {
   dict lappend fanouts [llength [lindex $groups 0]] [$gate getName]
   incr number
 }
+
+hang_spares $spares $pclk_leaves
+incr spare_count [llength $spares]
+puts "clock tree: $spare_count spare flops on the nearest ungated leaf buffer of their branch"
 
 # nets left without loads
 foreach net [$block getNets] {
@@ -324,6 +421,9 @@ foreach level {leaf driver region} groups [list [list $clk_leaves] [list $driver
     match_stage "$level level" $cells $sizes $target 0
   }
 }
+
+# the SRAM targets read the writers' arrival afresh, after the resizing above
+estimate_parasitics -placement
 
 sta::worst_slack_cmd max
 foreach buffer $sram_buffers {
