@@ -108,24 +108,54 @@ $(STAMPS)/views.done: $(STAMPS)/eco.done flow/views.tcl flow/west_pins.tcl scrip
 	if [ -n "$$failed" ]; then echo "views: read-back failed at$$failed"; exit 1; fi
 	touch $@
 
-# sign-off: the ECO's layout, the command, then the project's own checks
-# Every step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_OUT := build/signoff/full
+# sign-off: the hand-off views, then the command and the project's own checks
+# The views come first, since sign-off compares the committed ones with them. The command and two
+# chains of the project's checks then run side by side, each check with a pinned thread count so
+# that a run repeats exactly. Every check runs even when another fails, and its log and verdict
+# stay in build/checks; the target fails if any did.
+SIGNOFF_OUT      := build/signoff/full
+FINAL_PARASITICS := build/signoff/final
+CHECKS           := build/checks
+ECO_ODB          := $(ECO_RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-command signoff-simulations signoff-layout-checks
 
 signoff: eco
-	@failed=""; \
-	signoff run signoff/dpd_est.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || failed="$$failed signoff"; \
-	scripts/sim_scan_shift.sh --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt || failed="$$failed scan_shift"; \
-	scripts/sim_four_state.sh --netlist $(ECO_RESULTS)/6_final.v || failed="$$failed four_state"; \
-	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_REPORT=build/checks/clock_report.txt \
-	  CLOCK_THREADS=$(NUM_CORES) openroad -exit -no_init scripts/clock_report.tcl || failed="$$failed clock_report"; \
-	SLEW_ODB=$(ECO_RESULTS)/6_final.odb SLEW_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SLEW_SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
-	  SLEW_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef SLEW_REPORT=build/checks/clock_tree_slew.txt SLEW_THREADS=$(NUM_CORES) \
-	  scripts/clock_tree_slew.sh || failed="$$failed clock_tree_slew"; \
-	TARGET_ODB=$(ECO_RESULTS)/6_final.odb TARGET_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb TARGET_LOGS=$(ECO_LOGS) \
-	  openroad -exit -no_init -threads $(NUM_CORES) scripts/target_checks.tcl || failed="$$failed target_checks"; \
-	scripts/power_windows.sh --odb $(ECO_RESULTS)/6_final.odb --netlist $(ECO_RESULTS)/6_final.v --spef $(ECO_RESULTS)/6_final.spef \
-	  --threads $(NUM_CORES) || failed="$$failed power_windows"; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	@rm -rf $(CHECKS)/verdicts
+	@mkdir -p $(CHECKS)/verdicts
+	$(call check,views,$(MAKE) --no-print-directory views)
+	@$(MAKE) --no-print-directory -k -j 3 signoff-command signoff-simulations signoff-layout-checks || true
+	@failed=""; for step in views signoff parasitics scan_shift four_state clock_report clock_tree_slew target_checks power_windows spare_report; do \
+	  [ -f $(CHECKS)/verdicts/$$step.pass ] || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# one check: its log in build/checks, a .pass or .fail verdict, and the log's tail on a failure
+define check
+	@echo "make signoff: $(1) started"
+	@if $(2) > $(CHECKS)/$(1).log 2>&1; then touch $(CHECKS)/verdicts/$(1).pass; echo "make signoff: $(1) passed"; \
+	else touch $(CHECKS)/verdicts/$(1).fail; tail -n 20 $(CHECKS)/$(1).log; echo "make signoff: $(1) failed"; fi
+endef
+
+signoff-command:
+	$(call check,signoff,signoff run signoff/dpd_est.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT) -j $(NUM_CORES))
+
+signoff-simulations:
+	$(call check,scan_shift,scripts/sim_scan_shift.sh --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt)
+	$(call check,four_state,scripts/sim_four_state.sh --netlist $(ECO_RESULTS)/6_final.v)
+
+# the slew check reads the final layout's parasitics as sign-off extracts them
+signoff-layout-checks:
+	$(call check,parasitics,signoff run signoff/dpd_est.toml -D results=$(ECO_RESULTS) --only parasitics --out $(FINAL_PARASITICS) -j 4)
+	$(call check,clock_report,CLOCK_ODB=$(ECO_ODB) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_REPORT=$(CHECKS)/clock_report.txt \
+	  CLOCK_THREADS=4 openroad -exit -no_init scripts/clock_report.tcl)
+	$(call check,target_checks,TARGET_ODB=$(ECO_ODB) TARGET_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb TARGET_LOGS=$(ECO_LOGS) \
+	  openroad -exit -no_init -threads 4 scripts/target_checks.tcl)
+	$(call check,spare_report,SPARE_ODB=$(ECO_ODB) SPARE_REPORT=$(CHECKS)/spare_report.txt \
+	  openroad -exit -no_init -threads 4 scripts/spare_report.tcl)
+	$(call check,power_windows,scripts/power_windows.sh --odb $(ECO_ODB) --netlist $(ECO_RESULTS)/6_final.v \
+	  --spef $(ECO_RESULTS)/6_final.spef --threads 4)
+	$(call check,clock_tree_slew,SLEW_ODB=$(ECO_ODB) SLEW_SPEF_SS=$(FINAL_PARASITICS)/parasitics/SS.spef \
+	  SLEW_SPEF_TT=$(FINAL_PARASITICS)/parasitics/TT.spef SLEW_SPEF_FF=$(FINAL_PARASITICS)/parasitics/FF.spef \
+	  SLEW_REPORT=$(CHECKS)/clock_tree_slew.txt SLEW_THREADS=4 scripts/clock_tree_slew.sh)
