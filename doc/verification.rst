@@ -136,8 +136,8 @@ Targets measured by the project's scripts
 
 The sign-off command does not judge the clock-tree targets, the shares of
 hold buffers and SLVT cells, the utilization at floorplan or the idle
-power. The scripts below measure them on the routed database, and
-``make signoff`` runs them after the command. Each prints its figures,
+power, nor the spare cells. The scripts below measure them on the routed
+database, and ``make signoff`` runs them beside the command. Each prints its figures,
 the limit and PASS or FAIL, and exits with a non-zero status on a failure,
 on a missing input or tool, on a line it cannot read and on a tool that
 stops. The limits are the specification's and can be tightened from the
@@ -155,7 +155,17 @@ Hold-buffer area over standard-cell area           under 10%           ``scripts
 SLVT cells over standard cells, by count           at most 28%         ``scripts/target_checks.tcl``
 Utilization at floorplan                           52% within 1 point  ``scripts/target_checks.tcl``
 Idle over full-load standard-cell power            at most 15%         ``scripts/power_windows.sh``
+A spare group in every bank channel, every cell    none missing        ``scripts/spare_report.tcl``
+of the mix in every group, every spare input tied
+in its group, no spare flop in a chain
+Distance from any logic cell to a spare group      at most 25 um       ``scripts/spare_report.tcl``
 =================================================  ==================  =============================
+
+The spare cells are counted apart from the logic. The hold-buffer and SLVT
+shares leave them out, the utilization includes them, the clock report's
+figures include the spare flops as the clock sinks they are and give them
+a line of their own, the scan shift leaves them out as they are in no
+chain, and the power run reports their share.
 
 Every script runs from the root of the checkout. The OpenROAD scripts take
 their inputs from the environment, since ``openroad`` passes no arguments
@@ -182,6 +192,10 @@ Script                         Inputs
                                ``clock_tree_slew.tcl`` once for each corner and mode
                                (``SLEW_CORNER``, ``SLEW_MODE``, ``SLEW_SPEF``, ``SLEW_PINS``,
                                ``SLEW_SECTION``)
+``spare_report.tcl``           ``SPARE_ODB`` (placed or later database), ``SPARE_REPORT``,
+                               optional ``SPARE_CONFIG`` (``flow/config.mk``, for the group's
+                               cells), ``SPARE_EDIT`` (a Tcl edit of the database, for the
+                               failing case) and the limit ``SPARE_DISTANCE_MAX_UM`` (25)
 ``read_views.tcl``             ``READ_CORNER`` (SS, TT or FF), ``READ_VIEWS`` (``build/views``),
                                ``READ_ODB`` (final database), optional ``READ_SPEF`` (the view's
                                by default) and ``READ_WORK``. Run through the flow's ``run``
@@ -321,7 +335,9 @@ Failing inputs
 Each script was run once on a bad input and failed as below. The clock,
 target and power scripts were run on the placed database of the TAPS 3
 build, the floorplan check on the placed database of R06, and the view
-read-back at SS on R16's views with the abstract written as in R17.
+read-back at SS on R16's views with the abstract written as in R17. The
+spare report and the floorplan check's spare case ran on the placed
+database of R18.
 
 =========================  ======================================================  =======================================================
 Script                     Bad input                                               Output
@@ -346,4 +362,12 @@ Script                     Bad input                                            
                            chain 2 takes its scan input from the 10th              chains differ by more than one flop: 1030 1030 10 ...``
 ``prove_scan_in_func.sh``  ``--scan-en 1``: the proof with the enable at 1         ``SDFHx1_ASAP7_75t_R: next state depends on SI
                                                                                    with SE at 1``, ``SCAN FALSE PATH PROOF FAIL``
+``check_floorplan.tcl``    ``tests/cases/floorplan_spare_in_chain.tcl``: spare     ``scan chain 3 holds spare flop spare_2_sdfh0`` and
+                           flop ``spare_2_sdfh0`` spliced into chain 3 after its   three more, ``floorplan check failed: 4 problems``
+                           100th flop
+``spare_report.tcl``       ``tests/cases/spares_channel_group_removed.tcl``: the   ``bank channel of reference banks 4 and 5 holds no
+                           spare group in the channel of reference banks 4 and 5   spare group``, ``largest distance 52.26 um ... over
+                           deleted with its tie nets                               the limit of 25 um``, ``SPARE REPORT FAIL``
+``spare_report.tcl``       ``tests/cases/floorplan_spare_in_chain.tcl``            ``spare flop spare_2_sdfh0 is in a scan chain: SI on
+                                                                                   net _004157_ ...``, ``SPARE REPORT FAIL``
 =========================  ======================================================  =======================================================

@@ -198,7 +198,24 @@ dict for {group pins} $port_registers {
   }
   puts $report $line
 }
+
+# spare flops are real sinks, so every figure above counts them
+set spare_pins [lmap pin [dict keys $sinks] {expr {[string match spare_* $pin] ? $pin : [continue]}}]
+set spare_line "spare flops: none among the sinks"
+if {[llength $spare_pins]} {
+  set parts {}
+  foreach clock {clk pclk} {
+    set pins [lmap pin $spare_pins {expr {[lindex [dict get $sinks $pin] 0] eq $clock ? $pin : [continue]}}]
+    if {[llength $pins]} {
+      lappend parts [format "%d on %s at %.1f to %.1f ps at SS" [llength $pins] $clock {*}[lreplace [figures SS $pins] 1 1]]
+    }
+  }
+  set spare_line "spare flops: [join $parts {, }], included in every figure"
+}
+puts $report ""
+puts $report $spare_line
 close $report
+puts $spare_line
 puts "clock report: written to $::env(CLOCK_REPORT) from $database, parasitics: $parasitics"
 
 # targets

@@ -175,6 +175,8 @@ foreach kind {port buffer inverter gate logic flop sram other} {
 }
 set over {}
 set worst {"" 0}
+set net_slew {}
+set net_driver {}
 dict for {name entry} $tree {
   lassign $entry object kind clock master net
   set rise [get_property $object slew_max_rise]
@@ -191,6 +193,14 @@ dict for {name entry} $tree {
   }
   if {$slew > [lindex $worst 1]} {
     set worst [list $name $slew $kind $master $net]
+  }
+  if {$net ne "-"} {
+    dict set net_slew $net [expr {[dict exists $net_slew $net] ? max([dict get $net_slew $net], $slew) : $slew}]
+    if {$kind eq "port"} {
+      dict set net_driver $net [list $name port]
+    } elseif {[get_property $object direction] eq "output"} {
+      dict set net_driver $net [list [get_full_name [get_cells -of_objects $object]] $master]
+    }
   }
 }
 close $pin_list
@@ -217,12 +227,66 @@ if {[llength $over]} {
   }
   puts $section ""
 }
+
+# drivers of the clock nets at SS in func, with the next size that the ECO could still choose
+if {$corner eq "SS" && $mode eq "func"} {
+  set settings {}
+  set stream [open flow/backend.mk]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*export\s+(ECO_CLOCK_\w+_SIZES)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $stream
+  foreach name {ECO_CLOCK_BUFFER_SIZES ECO_CLOCK_GATE_SIZES} {
+    if {[info exists ::env($name)]} {
+      dict set settings $name $::env($name)
+    }
+    if {![dict exists $settings $name]} {
+      error "flow/backend.mk does not set $name"
+    }
+  }
+  set at_largest 0
+  puts $section "Clock nets at SS in func, worst slew first. A larger size is the next one of the ECO's list in the driver's own threshold."
+  puts $section ""
+  puts $section [format "%-40s %-40s %-24s %-24s %8s" Net Driver Cell "Larger size" "Worst ps"]
+  foreach net [lsort -real -decreasing -index 1 [lmap net [dict keys $net_slew] {list $net [dict get $net_slew $net]}]] {
+    lassign $net net slew
+    if {![dict exists $net_driver $net]} {
+      fail "no driver found on the clock net $net"
+      continue
+    }
+    lassign [dict get $net_driver $net] driver cell
+    set larger -
+    if {[regexp {^((BUF|ICG)\w*?)(_ASAP7_\w+)$} $cell -> size family flavour]} {
+      set sizes [dict get $settings [expr {$family eq "ICG" ? "ECO_CLOCK_GATE_SIZES" : "ECO_CLOCK_BUFFER_SIZES"}]]
+      set index [lsearch -exact $sizes $size]
+      set larger none
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        set next [lindex $sizes [expr {$index + 1}]]$flavour
+        if {[llength [get_lib_cells -quiet */$next]]} {
+          set larger $next
+        }
+      }
+      if {$larger eq "none"} {
+        incr at_largest
+      }
+    }
+    puts $section [format "%-40s %-40s %-24s %-24s %8.1f" $net $driver $cell $larger $slew]
+  }
+  puts $section ""
+  set driver_summary "clock tree slew $corner $mode: [dict size $net_slew] clock nets, $at_largest driven at the largest size of their list"
+}
+
 foreach message $failures {
   puts $section "Failed: $message"
 }
 close $section
 
 puts $summary
+if {[info exists driver_summary]} {
+  puts $driver_summary
+}
 foreach message $failures {
   puts "clock tree slew $corner $mode: $message"
 }

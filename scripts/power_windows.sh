@@ -159,6 +159,14 @@ for name, window in (("full load", full), ("idle", idle)):
     if share < 95.0:
         print(f"{name}: under 95% of pins annotated from the dump FAIL")
         passed = False
+    if int(window["spares"]):
+        print(f"{name}: spare cells {window['spares']}, {float(window['spare_power']) * 1e6:.2f} uW"
+              f" ({100.0 * float(window['spare_power']) / float(window['cells']):.2f}% of standard cells),"
+              f" leakage {float(window['spare_leakage']) * 1e6:.2f} uW, counted in the figures above")
+    else:
+        print(f"{name}: no spare cells in the netlist")
+print("spare cells have tied inputs and open outputs, so they add leakage and the clock-pin power of their flops,"
+      " in idle only on the always-on and pclk branches")
 ratio = 100.0 * float(idle["cells"]) / float(full["cells"])
 verdict = "PASS" if ratio <= limit else "FAIL"
 print(f"idle standard-cell power {ratio:.2f}% of full load at SS, limit {limit:g}% {verdict}")

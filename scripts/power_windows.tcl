@@ -40,8 +40,21 @@ if {![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> macro]} {
   error "no Macro row in $groups"
 }
 
+# spare cells, counted in the groups above
+# Their inputs are tied, so they draw leakage and, on the spare flops whose branch runs, clock-pin power.
+set spares 0
+set spare_power 0.0
+set spare_leakage 0.0
+foreach inst [get_cells -quiet spare_*] {
+  lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
+  incr spares
+  set spare_power [expr {$spare_power + $total}]
+  set spare_leakage [expr {$spare_leakage + $leakage}]
+}
+
 set stream [open $::env(POWER_RESULT) w]
-foreach {name value} [list cells $cells macro $macro annotated $annotated unannotated $unannotated {*}$result parasitics $parasitics] {
+foreach {name value} [list cells $cells macro $macro annotated $annotated unannotated $unannotated {*}$result \
+    spares $spares spare_power $spare_power spare_leakage $spare_leakage parasitics $parasitics] {
   puts $stream "$name $value"
 }
 close $stream

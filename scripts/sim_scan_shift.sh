@@ -41,6 +41,11 @@ for file in "$netlist" "$chains" $bench $macros; do
 done
 mkdir -p "$out" || fail "cannot create $out"
 
+# spare flops are stitched into no chain
+grep -q '[[:space:]]spare_' "$chains" && fail "$chains names a spare flop"
+spares=$(grep -cE '^\s*SDFH\w+\s+spare_' "$netlist")
+echo "sim_scan_shift: $spares spare flops in the netlist, in no chain, left out of the shift"
+
 # chain order as hierarchical references
 # odb escapes the brackets of a flop's name, write_verilog writes the name as one escaped identifier
 awk '

@@ -29,7 +29,7 @@ proc areas {file} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
   set block [[$db getChip] getBlock]
-  set figures {cells 0 cell_area 0.0 macro_area 0.0 hold 0 hold_area 0.0 hold_other 0 slvt 0 slvt_area 0.0}
+  set figures {cells 0 cell_area 0.0 macro_area 0.0 spares 0 spare_area 0.0 hold 0 hold_area 0.0 hold_other 0 slvt 0 slvt_area 0.0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -38,6 +38,12 @@ proc areas {file} {
     }
     # fill, tap and decap cells count in no figure
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(DECAP|FILLER)} [$master getName]]} {
+      continue
+    }
+    # spare cells are counted apart from the logic
+    if {[string match spare_* [$inst getName]]} {
+      dict incr figures spares
+      dict set figures spare_area [expr {[dict get $figures spare_area] + [area $master]}]
       continue
     }
     dict incr figures cells
@@ -64,6 +70,8 @@ set final [areas $::env(TARGET_ODB)]
 set floorplan [areas $::env(TARGET_FLOORPLAN_ODB)]
 set um2 [expr {double([dict get $final dbu]) ** 2}]
 puts "target checks: [dict get $final cells] standard cells, [format %.1f [expr {[dict get $final cell_area] / $um2}]] um2, in $::env(TARGET_ODB)"
+puts [format "spare cells: %d (%.1f um2), left out of the standard cells above and of the hold and SLVT shares, counted in utilization" \
+  [dict get $final spares] [expr {[dict get $final spare_area] / $um2}]]
 
 # hold buffers
 # The resizer's RSZ-0032 count can fall short of what it inserts (R14's ECO logged 75 and added
@@ -96,13 +104,13 @@ set slvt_max [limit SLVT_MAX_PCT 28]
 verdict [expr {$slvt_pct <= $slvt_max}] [format "SLVT cells %d of %d, %.2f%% by count (%.2f%% by area), limit %s%% by count" \
   [dict get $final slvt] [dict get $final cells] $slvt_pct $slvt_area_pct $slvt_max]
 
-# utilization of the core by standard cells and macros
+# utilization of the core by standard cells, spares and macros
 proc utilization {figures} {
-  return [expr {100.0 * ([dict get $figures cell_area] + [dict get $figures macro_area]) / [dict get $figures core_area]}]
+  return [expr {100.0 * ([dict get $figures cell_area] + [dict get $figures spare_area] + [dict get $figures macro_area]) / [dict get $figures core_area]}]
 }
 set planned [limit UTILIZATION_PCT 52]
 set tolerance [limit UTILIZATION_TOLERANCE 1]
-puts [format "utilization: %.2f%% in the final database" [utilization $final]]
+puts [format "utilization: %.2f%% in the final database, spare cells included" [utilization $final]]
 verdict [expr {abs([utilization $floorplan] - $planned) <= $tolerance}] [format "utilization at floorplan %.2f%%, planned %s%% within %s point" \
   [utilization $floorplan] $planned $tolerance]
 
