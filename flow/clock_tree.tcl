@@ -117,9 +117,10 @@ foreach group $sram_groups index [lsearch -all [lmap group $sram_groups {lindex 
 }
 puts "clock tree: [llength $sram_groups] SRAM groups of [join [lsort -unique [lmap group $sram_groups {llength $group}]] { or }] gates"
 
-# Spare flops join the nearest ungated leaf net of their branch, so that a flop taken into use is
-# clocked whenever its branch is. A region with only spares would get a lightly loaded leaf,
-# driver and region buffer of its own, 15 ps ahead of every other sink.
+# Spare flops are grouped into leaves with the ungated flops of the nearest region of their branch
+# that has any, so that a flop taken into use is clocked whenever its branch is. A region with only
+# spares would get a lightly loaded leaf, driver and region buffer of its own, 15 ps ahead of every
+# other sink, and spares hung on the nearest existing leaf net, up to 40 um away, read up to 410 ps.
 proc split_spares {pins} {
   set logic {}
   set spares {}
@@ -132,24 +133,25 @@ proc split_spares {pins} {
   }
   return [list $logic $spares]
 }
-proc hang_spares {spares leaves} {
-  if {[llength $spares] && ![llength $leaves]} {
-    error "no ungated leaf buffer for [llength $spares] spare flops"
+proc nearest_region {pin regions} {
+  if {![llength $regions]} {
+    error "no ungated flop on the branch of spare [[$pin getInst] getName]"
   }
-  foreach pin $spares {
-    lassign [location [$pin getInst]] x y
-    set nearest ""
-    set best 1e30
-    foreach leaf $leaves {
-      lassign [location $leaf] leaf_x leaf_y
-      if {abs($x - $leaf_x) + abs($y - $leaf_y) < $best} {
-        set best [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        set nearest $leaf
-      }
+  lassign [location [$pin getInst]] x y
+  set nearest ""
+  set best 1e30
+  foreach region $regions {
+    regexp {r(\d)c(\d)} $region -> row column
+    set distance [expr {abs($x - (2 * $column + 1) * $::die_width / 8) + abs($y - (2 * $row + 1) * $::die_height / 8)}]
+    if {$region eq [region_of $x $y]} {
+      set distance 0
     }
-    $pin disconnect
-    $pin connect [[$nearest findITerm Y] getNet]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $region
+    }
   }
+  return $nearest
 }
 set spare_count 0
 
@@ -163,15 +165,18 @@ dict for {branch root} $roots {
   lassign [clock_loads [[clock_output $root] getNet]] flops gates
   lassign [split_spares $flops] flops spares
   set branch_drivers {}
-  set branch_leaves {}
 
   set by_region {}
   foreach pin $flops {
     dict lappend by_region [region_of {*}[location [$pin getInst]]] $pin
   }
+  set regions [dict keys $by_region]
+  foreach pin $spares {
+    dict lappend by_region [nearest_region $pin $regions] $pin
+  }
+  incr spare_count [llength $spares]
   dict for {region pins} $by_region {
     set leaves [build_leaves $pins "clock_${branch}_${region}"]
-    lappend branch_leaves {*}$leaves
     set number 0
     foreach group [group_leaves $leaves] {
       set name "clock_${branch}_${region}_driver$number"
@@ -213,8 +218,6 @@ dict for {branch root} $roots {
     incr gate_count
   }
   dict set drivers $branch $branch_drivers
-  hang_spares $spares $branch_leaves
-  incr spare_count [llength $spares]
 }
 puts "clock tree: $gate_count clock gates $::env(CLOCK_GATE), $clone_count clones"
 
@@ -321,12 +324,11 @@ set pclk_net [$pclk_port getNet]
 set pclk_trunk [new_cell $::env(CLOCK_TRUNK_BUFFER) clock_pclk_trunk \
   [expr {[[$pclk_port getBBox] xCenter] / double($dbu)}] [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]]
 lassign [clock_loads $pclk_net] pins gates
-lassign [split_spares $pins] pins spares
+incr spare_count [llength [lindex [split_spares $pins] 1]]
 set pclk_trunk_net [new_net clock_pclk_trunk]
 [$pclk_trunk findITerm A] connect $pclk_net
 [$pclk_trunk findITerm Y] connect $pclk_trunk_net
 set leaves [build_leaves $pins clock_pclk]
-set pclk_leaves $leaves
 set number 0
 foreach group [group_leaves $leaves] {
   set name "clock_pclk_driver$number"
@@ -351,9 +353,7 @@ foreach gate $gates {
   incr number
 }
 
-hang_spares $spares $pclk_leaves
-incr spare_count [llength $spares]
-puts "clock tree: $spare_count spare flops on the nearest ungated leaf buffer of their branch"
+puts "clock tree: $spare_count spare flops in the ungated leaf groups of their branch"
 
 # nets left without loads
 foreach net [$block getNets] {
