@@ -22,7 +22,8 @@ flow, never edited by hand.
 View                        Contents
 ==========================  ==================================================
 ``dpd_est.gds``             Routed layout, SRAMs as references only
-``dpd_est.lef``             Abstract with pins, obstructions on M1 to M7
+``dpd_est.lef``             Abstract with pins, every layer from M1 to M9
+                            obstructed outside a cut-out around each pin
 ``dpd_est_<corner>.lib``    Timing model at SS, TT and FF, one session each
 ``dpd_est.v``               Final netlist with scan
 ``dpd_est_<corner>.spef``   Extracted parasitics
@@ -167,6 +168,25 @@ top adds its own drop at the block's M9 pins, so the two levels' shares
 must add up to the SoC's budget. R16 drops 1.01% on ``VDD`` and 1.10% on
 ``VSS`` (6.3 and 6.9 mV) with ideal supplies at the pins and 1.2 mW for
 each 256x64 SRAM and 0.7 mW for each 256x32 SRAM when active.
+
+Spare cells
+-----------
+
+The base layers hold 54 groups of 16 spare cells for a metal-only change:
+two ``INVx2``, ``NAND2x1`` and ``NOR2x1``, one ``AOI22x1``, ``OAI22x1``,
+``XOR2x1``, ``XNOR2x1``, ``MAJx2`` and ``BUFx4``, and two ``SDFHx1`` flops,
+all RVT, with a ``TIEHIx1`` and a ``TIELOx1`` that tie the group's inputs.
+One group stands in each reference bank channel, two in the observation
+channel, and the rest on a grid of at most 30 um over the other rows, so
+that no logic cell is more than about 22 um from a group. Instances are
+named ``spare_<group>_<cell><n>`` (for example ``spare_12_xor0``) and the
+tie nets ``spare_<group>_one`` and ``spare_<group>_zero``. Every spare is
+fixed and ``dont_touch``. The spare flops are clock sinks on the ``est``
+branch, on the always-on branch (two groups near the control logic) or on
+``pclk`` (two groups near the register file), in no scan chain, so a flop
+taken into use is an unscanned flop. ``make signoff`` writes the spare
+report, with the groups by channel and the flops by branch, to
+``build/checks/spare_report.txt``.
 
 Resets
 ------

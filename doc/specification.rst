@@ -775,7 +775,8 @@ Trunk                  ``BUFx24``                  a third of the way to the cen
 Root gate              ``ICGx4`` (``cap``,         die centre                           22 ps
                        ``est``, ``mem``), or the
                        always-on ``BUFx4f``
-Centre                 ``BUFx24``                  beside its root                      25 + 11 ps wire
+Centre                 ``BUFx24``, one for each    beside its root                      25 + 11 ps wire
+                       half
 Half                   ``BUFx16f``, one for each   centre of the west or east half      see R18
                        side
 Quadrant               ``BUFx24``                  centre of the quadrant               28 + 11 ps wire

@@ -308,13 +308,22 @@ dict for {branch root} $roots {
     lappend levels $buffers
   }
 
-  lassign [location $root] x y
-  set centre [new_cell $::env(CLOCK_DISTRIBUTION_BUFFER) clock_${branch}_centre $x [expr {$y - 1.5}]]
-  [$centre findITerm A] connect [[clock_output $root] getNet]
-  set centre_net [new_net clock_${branch}_centre]
-  [$centre findITerm Y] connect $centre_net
+  # one centre buffer for each half, since one for the split halves of mem read 64.5 ps of slew
+  set halves {}
   foreach buffer [lindex $levels end] {
-    move_input $buffer $centre_net
+    regexp {_(west|east)(_\d+)?$} [$buffer getName] -> half
+    dict lappend halves $half $buffer
+  }
+  lassign [location $root] x y
+  dict for {half buffers} $halves {
+    set name clock_${branch}_centre_$half
+    set centre [new_cell $::env(CLOCK_DISTRIBUTION_BUFFER) $name $x [expr {$y - 1.5}]]
+    [$centre findITerm A] connect [[clock_output $root] getNet]
+    set centre_net [new_net $name]
+    [$centre findITerm Y] connect $centre_net
+    foreach buffer $buffers {
+      move_input $buffer $centre_net
+    }
   }
 }
 
