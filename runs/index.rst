@@ -41,6 +41,8 @@ R16    release 1.0, clean checkout     sign-off,    +28.3     0          +6.2   
        of ``0f2e19f``                  release
 R17    R16 ECO database, abstract      small top,   --        --         --      0         0      --
        with pin cut-outs, M1 to M9     route
+R18    spare cells; tree variants      clock tree   0         0          +9.9    --        --     23,574, 54%
+       a to e, d kept
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 ``signoff.csv`` holds the main figures of R16, the release run, written
@@ -64,3 +66,4 @@ Records
 * R14 and R15: *Sign-off with the scripted clock tree*
 * R16: *Release run*
 * R17: *Abstract in a small top*
+* R18: *Spare cells and the clock tree, tree only*
