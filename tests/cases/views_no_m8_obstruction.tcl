@@ -2,17 +2,9 @@
 # as the abstract of release 1.0 had
 # tclsh tests/cases/views_no_m8_obstruction.tcl VIEWS COPY; every other view is linked, not copied
 lassign $argv views copy
-file mkdir $copy
-foreach path [glob -directory $views *] {
-  set name [file tail $path]
-  if {$name eq "dpd_est.lef" || [file isdirectory $path]} continue
-  file delete [file join $copy $name]
-  file link -symbolic [file join $copy $name] [file normalize $path]
-}
+source [file join [file dirname [info script]] views_copy.tcl]
+set lines [link_views $views $copy]
 
-set source [open [file join $views dpd_est.lef]]
-set lines [split [read $source] \n]
-close $source
 set section ""
 set layer ""
 set removed 0
@@ -40,7 +32,5 @@ if {$removed < 2} {
   puts "[file join $views dpd_est.lef] has no M8 obstruction to remove"
   exit 1
 }
-set target [open [file join $copy dpd_est.lef] w]
-puts -nonewline $target [join $edited \n]
-close $target
+write_abstract $copy $edited
 puts "[file join $copy dpd_est.lef]: M8 obstruction removed ([expr {$removed - 1}] shapes)"

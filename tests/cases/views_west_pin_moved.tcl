@@ -2,17 +2,9 @@
 # two pin pitches (1.536 um) north, past ref_data[39] and ref_data[38]
 # tclsh tests/cases/views_west_pin_moved.tcl VIEWS COPY; every other view is linked, not copied
 lassign $argv views copy
-file mkdir $copy
-foreach path [glob -directory $views *] {
-  set name [file tail $path]
-  if {$name eq "dpd_est.lef" || [file isdirectory $path]} continue
-  file delete [file join $copy $name]
-  file link -symbolic [file join $copy $name] [file normalize $path]
-}
+source [file join [file dirname [info script]] views_copy.tcl]
+set lines [link_views $views $copy]
 
-set source [open [file join $views dpd_est.lef]]
-set lines [split [read $source] \n]
-close $source
 set pin ""
 set moved 0
 set edited {}
@@ -28,7 +20,5 @@ if {$moved != 1} {
   puts "ref_data\[40\] has $moved shapes in [file join $views dpd_est.lef], expected one"
   exit 1
 }
-set target [open [file join $copy dpd_est.lef] w]
-puts -nonewline $target [join $edited \n]
-close $target
+write_abstract $copy $edited
 puts "[file join $copy dpd_est.lef]: ref_data\[40\] moved 1.536 um north"
