@@ -154,17 +154,27 @@ if {![llength $changed]} {
 report_endpoints repaired
 
 # Only the new and resized cells may move: the others are locked for the legalizer and placed again after.
+# A resized tree cell is fixed, and a larger size can overlap its neighbour (R19: a BUFx24 in place of
+# a BUFx16f), so it is released for the legalizer and fixed again after.
 set locked {}
+set released {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "FIRM" && $inst in $changed} {
+    $inst setPlacementStatus PLACED
+    lappend released $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $released {
+  $inst setPlacementStatus FIRM
+}
+puts "eco: [llength $released] resized fixed cells legalized"
 check_placement -verbose
 
 # nets to route again: those rewired by the repair, and every net of a new or resized cell
