@@ -43,6 +43,8 @@ R17    R16 ECO database, abstract      small top,   --        --         --     
        with pin cut-outs, M1 to M9     route
 R18    spare cells; tree variants      clock tree   0         0          +9.9    --        --     23,574, 54%
        a to e, d kept
+R19    release 1.1 scripts, clean      ECO, views   +17.5     0          -4.2    0         0      23,703, 54%
+       checkout
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 ``signoff.csv`` holds the main figures of R16, the release run, written
@@ -67,3 +69,4 @@ Records
 * R16: *Release run*
 * R17: *Abstract in a small top*
 * R18: *Spare cells and the clock tree, tree only*
+* R19: *Release 1.1 scripts from a clean checkout*

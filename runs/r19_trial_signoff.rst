@@ -1,0 +1,75 @@
+Release 1.1 scripts from a clean checkout
+=========================================
+
+R19 is ``make signoff`` from a clean checkout of the release 1.1 scripts,
+with an empty build folder, on 8 threads. It started at commit
+``17a71c0``. The checkout was brought forward before each stage that the
+later commits touched: to ``b32c787`` before the tree, to ``c7c6d05``,
+whose tree stage was taken from R18's variant d after its inputs were
+found equal (the same placed database, byte for byte, and the same tree
+scripts and settings), and to ``b6fe364`` for the ECO. No stage read a
+file that changed after the stage ran.
+
+Placement and routing
+---------------------
+
+==========================  ============================  ============================
+Stage                       R19                           R16, release 1.0
+==========================  ============================  ============================
+Cells at global route       80,899 (864 spares)           80,813
+Global route                overflow 0, 16.9 min          overflow 0, 13.4 min
+Detailed route              0 markers, 44.4 min           0 markers, 33.8 min
+Routed setup at SS          +17.5 ps                      +28.3 ps
+Routed hold at FF           -4.16 ps                      -2.74 ps
+Area                        23,703 um2, 54%               23,570 um2, 54%
+==========================  ============================  ============================
+
+The routed figures are the flow's final report, before the ECO. The
+spares add 864 cells and 116.5 um2. Which paths took the 11 ps of setup
+that the routed block lost against release 1.0 was not read.
+
+Clock nets on sign-off's parasitics
+-----------------------------------
+
+The ECO stage reads the routed database with sign-off's parasitics and
+upsizes the driver of every clock net over the tree's 55 ps build slew at
+SS. Two nets of the ``mem`` branch's east side came out far above the
+tree's estimate, where every other net of the tree stayed under 42 ps::
+
+    eco routed: clock-net slew at most 67.3 ps, driven by _145728_ (ICGx2_ASAP7_75t_L)
+    eco clock: _145728_ ICGx2_ASAP7_75t_L to ICGx3_ASAP7_75t_L
+    eco clock: clock_mem_centre_east (BUFx24_ASAP7_75t_SL) has no larger size
+    eco clock: clock_mem_east_3 BUFx16f_ASAP7_75t_SL to BUFx24_ASAP7_75t_SL
+    eco clock pass 0: clock-net slew at most 65.6 ps, driven by clock_mem_centre_east (BUFx24_ASAP7_75t_SL)
+
+===========================  ========  =========  ==========  =========  ===========
+Net at SS                    Loads     Wire C     Wire R      Estimate   Routed
+===========================  ========  =========  ==========  =========  ===========
+``clock_mem_centre_east``    4         11.4 fF    1,751 ohm   54.1 ps    62.5 ps
+``clock_mem_centre_west``    3         10.4 fF    1,159 ohm   50.9 ps    37.3 ps
+``clock_mem_east_3``         2         18.3 fF    1,645 ohm   49.7 ps    60.4 ps
+``clock_mem_west_1``         2         11.4 fF    1,536 ohm   not read   39.8 ps
+===========================  ========  =========  ==========  =========  ===========
+
+The two centre nets have the same length and wire capacitance, but the
+east one has half as much resistance again and one more ``BUFx16f`` input,
+so its far loads see 25 ps more slew. Why its route is more resistive was
+not traced. Upsizing ``clock_mem_east_3`` to ``BUFx24`` raised the centre
+net's load, and its slew went from 62.5 to 65.6 ps with no larger driver
+left, over the 60 ps limit of the project's slew check.
+
+The first ECO then stopped in legalization::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     clock_mem_east_3 (BUFx24_ASAP7_75t_SL) overlaps _091558_ (NAND2x1_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The tree's cells are fixed, so a driver that the ECO takes up a size kept
+its place and overlapped its neighbour. The ECO now releases a resized
+fixed cell for the legalizer and fixes it again after (``b6fe364``), and
+the second ECO legalized both resized cells::
+
+    eco repaired: hold at fast, worst slack 10.01 ps, 0 endpoints failing
+    eco repaired: setup at slow, worst slack 17.51 ps, 0 endpoints failing
+    eco: 2 resized fixed cells legalized
+    eco: 443 nets routed again

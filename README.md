@@ -2,9 +2,29 @@
 
 `dpd_est` estimates the coefficients of a memory polynomial for one transmit chain of a wideband digital predistortion path with undersampled observation. It captures 8,192 reference samples and the 1,024 observation samples aligned to them in 20 SRAMs, replays the reference at one sample per cycle through a basis generator, a band-limiting decimator, an error former and a complex LMS array, and sends the coefficients to the actuator over a 36-bit valid/ready port. It is one flat ASAP7 block clocked at 1.0625 GHz (941 ps), with an APB slave on its own 100 MHz clock. TAPS, the number of memory taps and LMS lanes, is 3: the value whose synthesized cell count lies nearest the planned 50,000.
 
+## Releases
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.1 | not made | -- | spare cells in the base layers, an abstract that covers every layer from M1 to M9, one SRAM clock buffer per facing pair and split half drivers in the clock tree, hand-off views built before sign-off |
+| 1.0 | `0f2e19f` | R16 | first sign-off |
+
+## Release 1.1, in preparation
+
+Release 1.1 keeps the frozen RTL and outline and prepares the block for a metal-only ECO. The base layers hold 54 groups of 16 spare cells (*Specification*, section "Spare cells"), one in each reference bank channel, two in the observation channel and the rest on a grid of at most 30 um, with a spare report in `make signoff`. The LEF obstructs every layer from M1 to M9 outside a cut-out around each pin, and a small top routes a wire to all 239 signal pins with no router marker (R17). The clock tree gives each facing pair of SRAMs its own buffer and each half two or more `BUFx16f` drivers. `make signoff` now builds and reads back the hand-off views before `signoff run`, and runs the command beside the project's checks.
+
+It is not signed off. Run R19, a `make signoff` of the release 1.1 scripts from a clean checkout, routed with no overflow and no router marker, but two routed clock nets of the `mem` branch's east side read 62.5 and 60.4 ps of slew at SS against the 60 ps limit, where the tree's estimate read 54.1 and 49.7 ps. The first ECO then stopped on an overlap from the upsized driver, which is fixed. See R18 and R19 in `runs/` for the figures and what is open.
+
+### Open in release 1.1
+
+- The `mem` branch's east centre net and one of its east half nets route slower than the tree's estimate (R19), and the centre net has no larger driver. The cause is not yet found.
+- The hand-off LEF and Liberty are not yet committed, so `signoff/dpd_est.toml` has no `[[rebuilt]]` entry. They are committed from the run whose flow becomes the release's.
+- The cut-out around a pin is the larger of one routing pitch and the kit's spacing beside a wide shape (72 nm on M4 to M7), because one pitch gave the small top no access point (R17).
+- No release 1.1 run has yet reached `signoff run`, so every figure of release 1.0 below still stands only for release 1.0.
+
 ## Release 1.0
 
-Release 1.0 is commit `0f2e19f`, signed off by run R16: `make signoff` on a clean checkout of that commit, from synthesis to the GDS, the ECO, `signoff run`, the project's scripts and the hand-off views, on 8 threads in 4.2 hours. It ended `SIGNOFF PASS` with 28 checks passed and every project script passing. `signoff run --release` on R16's database then ended `SIGNOFF PASS` with 29 checks passed, with the specification's limits and the record in `runs/signoff.csv` compared. Commits after `0f2e19f` change only this README, the documents and the run records, none of which the build reads.
+Release 1.0 is commit `0f2e19f`, signed off by run R16: `make signoff` on a clean checkout of that commit, from synthesis to the GDS, the ECO, `signoff run`, the project's scripts and the hand-off views, on 8 threads in 4.2 hours. It ended `SIGNOFF PASS` with 28 checks passed and every project script passing. `signoff run --release` on R16's database then ended `SIGNOFF PASS` with 29 checks passed, with the specification's limits and the record in `runs/signoff.csv` compared. Release 1.0 builds from a checkout of `0f2e19f`; the commits after it belong to release 1.1.
 
 ![Routed layout, run R16](runs/r16_routed.png)
 
@@ -32,7 +52,7 @@ Every figure is from R16. Timing, power and drop come from `signoff run` with ex
 
 The SRAM timing views are typical only, so paths through the macros, their power and the drop are estimates.
 
-### Open
+### Open in release 1.0
 
 - Two SRAMs of reference bank 2 lead their writers by 17.5 and 18.3 ps at SS on the tree's estimate, under the 20 ps that the specification plans, because their group's buffer is at its smallest size. No target or check fails on it.
 - The `mem` branch's west distribution net has 58.8 ps of slew at SS, inside the 60 ps limit, and its `BUFx24` driver is already the largest buffer.
@@ -55,7 +75,7 @@ The RTL is frozen at commit `5d9ee1d`, and the outline with it: die and core 264
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks by stage |
 | `signoff/` | sign-off configuration; the limits file is the specification's and is not edited |
-| `scripts/` | the project's own checks: floorplan, four-state, scan shift, clock and power targets |
+| `scripts/` | the project's own checks: floorplan, four-state, scan shift, clock, spare cells and power targets |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | table of runs, run records and layout pictures |
 
@@ -68,7 +88,8 @@ The project needs the installed `signoff` command (its sign-off: only `SIGNOFF P
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model vectors, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, and the flow through placement with the floorplan check and `signoff run --early` |
-| `make signoff` | the whole flow from synthesis to GDS under `build/flow/`, the clock-slew and hold ECO on the routed database, `signoff run`, the scan shift, four-state, clock, clock-slew, target and power scripts, and the hand-off views in `build/views/`, each read back; fails if any step fails |
+| `make signoff` | the whole flow from synthesis to GDS under `build/flow/`, the clock-slew and hold ECO on the routed database, the hand-off views in `build/views/`, each read back, then `signoff run` beside the scan shift, four-state, clock, clock-slew, target, spare and power scripts, each logged in `build/checks/`; fails if any step fails |
+| `make abstract-top` | the abstract of `build/views/` in a small top, routed from its edge to every signal pin |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make module-cells TAPS=n` | cell count per module at a given TAPS |
 | `make pin-order` | west-edge pin order, as placed |
