@@ -73,3 +73,46 @@ the second ECO legalized both resized cells::
     eco repaired: setup at slow, worst slack 17.51 ps, 0 endpoints failing
     eco: 2 resized fixed cells legalized
     eco: 443 nets routed again
+
+The ECO found 225 endpoints short of its 10 ps hold margin, added 220
+cells (the resizer's own line counts 4 of them) and routed 443 nets
+again. Once the centre net was routed again with its new load, every
+clock net read 54.1 ps at most::
+
+    eco routed_again: hold at fast, worst slack 1.34 ps, 0 endpoints failing
+    eco routed_again: setup at slow, worst slack 20.37 ps, 0 endpoints failing
+    eco routed_again: clock-net slew at most 54.1 ps, driven by _145696_ (ICGx2_ASAP7_75t_R)
+
+The project's checks on the ECO's database
+------------------------------------------
+
+The checks below were run by hand on R19's ECO database, beside the
+views step of R19's own ``make signoff``, with the same commands and
+thread counts as ``make signoff``.
+
+==========================================  ============================  =======
+Check                                       R19                           Verdict
+==========================================  ============================  =======
+Clock-tree slew, every pin, both modes      54.1 ps at SS, 44.6 at TT,    pass
+                                            45.7 at FF; 56 of 838 clock
+                                            nets at the largest size
+Spare report                                54 groups, 10 in the 9        pass
+                                            channels, 21.61 um at most
+Hold buffers                                1.31% of cell area            pass
+SLVT cells                                  0.81% (662 of 82,095)         pass
+Core-clock skew at SS                       75.9 ps (flops 279.5 to       pass
+                                            350.9, SRAMs 275.1 to 293.3)
+Latest sink at SS                           350.9 ps, a spare flop on     fail
+                                            ``est``
+West-edge port registers at SS              322.4 to 350.5 ps             fail
+Port registers from their mean              19.7 ps at SS, 16.8 at TT,    pass
+                                            15.3 at FF
+==========================================  ============================  =======
+
+The trunk is padded until the latest sink reaches 345 ps on the tree's
+estimate, and routing added 6 ps, where release 1.0's routed tree ended at
+346.3 ps. The spare flops of the ungated ``est`` leaves arrive up to
+350.9 ps and the coefficient port registers up to 350.5 ps, so both the
+insertion limit and the west window are missed by under 1 ps. The west
+registers already span 28.1 ps of the 30 ps window, so the trunk cannot
+simply be padded less.

@@ -13,14 +13,17 @@
 
 Release 1.1 keeps the frozen RTL and outline and prepares the block for a metal-only ECO. The base layers hold 54 groups of 16 spare cells (*Specification*, section "Spare cells"), one in each reference bank channel, two in the observation channel and the rest on a grid of at most 30 um, with a spare report in `make signoff`. The LEF obstructs every layer from M1 to M9 outside a cut-out around each pin, and a small top routes a wire to all 239 signal pins with no router marker (R17). The clock tree gives each facing pair of SRAMs its own buffer and each half two or more `BUFx16f` drivers. `make signoff` now builds and reads back the hand-off views before `signoff run`, and runs the command beside the project's checks.
 
-It is not signed off. Run R19, a `make signoff` of the release 1.1 scripts from a clean checkout, routed with no overflow and no router marker, but two routed clock nets of the `mem` branch's east side read 62.5 and 60.4 ps of slew at SS against the 60 ps limit, where the tree's estimate read 54.1 and 49.7 ps. The first ECO then stopped on an overlap from the upsized driver, which is fixed. See R18 and R19 in `runs/` for the figures and what is open.
+It is not signed off. Run R19, a `make signoff` of the release 1.1 scripts from a clean checkout, routed with no overflow and no router marker. After its ECO every clock net is at or under 54.1 ps of slew at SS, the skew is 75.9 ps and hold, hold buffers, SLVT cells and the spare report pass. The latest sink is 0.9 ps past the 350 ps insertion limit, and the coefficient port registers end 0.5 ps past the west window. R19 did not reach `signoff run` and the power, scan-shift and four-state scripts within the session; they were run by hand on its database where the record says so. See R18 and R19 in `runs/`.
+
+![Routed layout, run R19](runs/r19_routed.png)
 
 ### Open in release 1.1
 
-- The `mem` branch's east centre net and one of its east half nets route slower than the tree's estimate (R19), and the centre net has no larger driver. The cause is not yet found.
-- The hand-off LEF and Liberty are not yet committed, so `signoff/dpd_est.toml` has no `[[rebuilt]]` entry. They are committed from the run whose flow becomes the release's.
+- Latest sink 350.9 ps at SS against 350 ps, and west port registers 322.4 to 350.5 ps against 320 to 350 ps (R19, in `signoff/pending`). The west registers span 28.1 ps of the 30 ps window, so the tree's padding has to change, not only the trunk pad.
+- The ECO took one `mem` east half driver to `BUFx24`, because two east `mem` nets routed 10 ps slower than the tree's estimate before it rerouted them, so that net has no larger size left.
+- The hand-off LEF and Liberty are not committed yet, so `signoff/dpd_est.toml` has no `[[rebuilt]]` entry. They are committed from the run whose flow becomes the release's.
 - The cut-out around a pin is the larger of one routing pitch and the kit's spacing beside a wide shape (72 nm on M4 to M7), because one pitch gave the small top no access point (R17).
-- No release 1.1 run has yet reached `signoff run`, so every figure of release 1.0 below still stands only for release 1.0.
+- `runs/signoff.csv` still holds release 1.0's figures.
 
 ## Release 1.0
 
