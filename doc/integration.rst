@@ -16,7 +16,11 @@ Hand-off views
 
 ``make views`` builds the views below from the final database, the routed
 layout after the hold ECO, into ``build/views/``. Each is written by the
-flow, never edited by hand.
+flow, never edited by hand. The LEF and the three Liberty files are also
+committed in ``handoff/``, each with a first line that names its
+generator, and sign-off's ``rebuilt`` check compares them with the ones
+that every ``make signoff`` builds. The committed ones are those of run
+R19.
 
 ==========================  ==================================================
 View                        Contents

@@ -116,3 +116,18 @@ estimate, and routing added 6 ps, where release 1.0's routed tree ended at
 insertion limit and the west window are missed by under 1 ps. The west
 registers already span 28.1 ps of the 30 ps window, so the trunk cannot
 simply be padded less.
+
+Views
+-----
+
+R19's ``make signoff`` built the views once the ECO ended. The LEF and the
+Liberty files start with their generator's line, and are committed in
+``handoff/`` with a ``[[rebuilt]]`` entry each, which passed on R19's
+views (``signoff run --only rebuilt``). The abstract of release 1.1, read
+by ``make abstract-top``, routed a wire to every signal pin of the small
+top with no marker::
+
+    #macroNoAp             = 0
+    [INFO DRT-0199]   Number of violations = 0.
+    abstract top: 239 signal nets, 0 not wired from port to pin, 0 router markers
+    ABSTRACT TOP PASS

@@ -81,3 +81,20 @@ scheme = "qualified"
 from = ["coef_read_data"]
 to = ["u_apb_regs.coef_data"]
 reason = "held in clk from the acknowledge toggle, and loaded into pclk only on the synchronized acknowledge"
+
+# hand-off views, committed and built again by every make signoff
+[[rebuilt]]
+committed = "handoff/dpd_est.lef"
+built = "build/views/dpd_est.lef"
+
+[[rebuilt]]
+committed = "handoff/dpd_est_SS.lib"
+built = "build/views/dpd_est_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/dpd_est_TT.lib"
+built = "build/views/dpd_est_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/dpd_est_FF.lib"
+built = "build/views/dpd_est_FF.lib"

@@ -21,7 +21,7 @@ It is not signed off. Run R19, a `make signoff` of the release 1.1 scripts from 
 
 - Latest sink 350.9 ps at SS against 350 ps, and west port registers 322.4 to 350.5 ps against 320 to 350 ps (R19, in `signoff/pending`). The west registers span 28.1 ps of the 30 ps window, so the tree's padding has to change, not only the trunk pad.
 - The ECO took one `mem` east half driver to `BUFx24`, because two east `mem` nets routed 10 ps slower than the tree's estimate before it rerouted them, so that net has no larger size left.
-- The hand-off LEF and Liberty are not committed yet, so `signoff/dpd_est.toml` has no `[[rebuilt]]` entry. They are committed from the run whose flow becomes the release's.
+- The hand-off LEF and Liberty in `handoff/` are R19's, and sign-off's `rebuilt` check holds every `make signoff` to them. A change of the tree for the two misses above changes the Liberty, which must then be committed again from that run.
 - The cut-out around a pin is the larger of one routing pitch and the kit's spacing beside a wide shape (72 nm on M4 to M7), because one pitch gave the small top no access point (R17).
 - `runs/signoff.csv` still holds release 1.0's figures.
 
@@ -81,6 +81,7 @@ The RTL is frozen at commit `5d9ee1d`, and the outline with it: die and core 264
 | `scripts/` | the project's own checks: floorplan, four-state, scan shift, clock, spare cells and power targets |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | table of runs, run records and layout pictures |
+| `handoff/` | the committed hand-off LEF and Liberty at SS, TT and FF, written by `make views` |
 
 ## Tools
 
