@@ -43,13 +43,14 @@ R17    R16 ECO database, abstract      small top,   --        --         --     
        with pin cut-outs, M1 to M9     route
 R18    spare cells; tree variants      clock tree   0         0          +9.9    --        --     23,574, 54%
        a to e, d kept
-R19    release 1.1 scripts, clean      ECO, views   +17.5     0          -4.2    0         0      23,703, 54%
-       checkout
+R19    release 1.1 scripts, clean      sign-off     +20.4     0          +1.3    0         0      23,703, 54%
+       checkout                        by hand
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
-``signoff.csv`` holds the main figures of R16, the release run, written
-by ``signoff run --record`` on its database. They equal R15's. The
-``record`` check holds every later run to them within 2%.
+``signoff.csv`` holds the main figures of R19, written by ``signoff run
+--record`` on its ECO database, since the spares and the new tree moved
+release 1.0's figures. The ``record`` check holds every later run to
+them within 2%.
 
 Records
 -------

@@ -86,9 +86,10 @@ clock net read 54.1 ps at most::
 The project's checks on the ECO's database
 ------------------------------------------
 
-The checks below were run by hand on R19's ECO database, beside the
-views step of R19's own ``make signoff``, with the same commands and
-thread counts as ``make signoff``.
+R19's own ``make signoff`` had built the views but not yet reached its
+checks at the session's end. The checks below were run by hand on R19's
+ECO database, beside its views step, with the same commands and thread
+counts as ``make signoff``. Power ran on 4 threads as there.
 
 ==========================================  ============================  =======
 Check                                       R19                           Verdict
@@ -107,6 +108,13 @@ Latest sink at SS                           350.9 ps, a spare flop on     fail
 West-edge port registers at SS              322.4 to 350.5 ps             fail
 Port registers from their mean              19.7 ps at SS, 16.8 at TT,    pass
                                             15.3 at FF
+Scan shift, 8 chains                        16,488 checks, 0 errors,      pass
+                                            108 spare flops left out
+Four-state after reset                      no unknown control output,    pass
+                                            864 spare cells with open
+                                            outputs
+Idle power                                  5.61% of full load at SS,     pass
+                                            spares 0.43% of idle
 ==========================================  ============================  =======
 
 The trunk is padded until the latest sink reaches 345 ps on the tree's
@@ -131,3 +139,49 @@ top with no marker::
     [INFO DRT-0199]   Number of violations = 0.
     abstract top: 239 signal nets, 0 not wired from port to pin, 0 router markers
     ABSTRACT TOP PASS
+
+Sign-off
+--------
+
+``signoff run --record`` on R19's ECO database, started before the
+``[[rebuilt]]`` entries were added, ended::
+
+    SIGNOFF PASS dpd_est: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` with R19's figures: setup +20.4 ps at SS
+and hold +1.3 ps at FF in ``func``, static drop 1.08% (6.8 mV), clock-pin
+slew 34.8 ps at TT, and ``cycles_per_update`` 8.0. The worst paths from
+its reports (``scripts/worst_paths.py``), slack in ps and logic depth in
+cells::
+
+    func, setup at SS
+          20.4     20  gen_lane[0].u_lane.s3_order[0] -> gen_lane[0].coef[134]
+          21.0     20  gen_lane[0].u_lane.s3_order[0] -> gen_lane[0].coef[140]
+          21.3     20  gen_lane[0].u_lane.s3_order[0] -> gen_lane[0].coef[86]
+          22.5     20  gen_lane[0].u_lane.s3_order[0] -> gen_lane[0].coef[38]
+          23.0     18  gen_lane[0].u_lane.s3_order[1] -> gen_lane[2].coef[70]
+    func and shift, hold at FF
+           1.3      0  gen_ref_bank[0].u_ref_bank.read_even -> gen_lane[0].u_lane.qq_carry[28]
+           5.2      0  gen_ref_bank[7].u_ref_bank.access_even -> u_decim.gen_slice[0].acc_q[32]
+           7.1      1  u_obs_bank.gen_sram[2].read_data[14] -> gen_lane[1].u_lane.qq_carry[16]
+           7.1      0  gen_ref_bank[6].u_ref_bank.access_even -> u_decim.gen_slice[1].b_carry_i[20]
+           7.5      0  gen_ref_bank[3].u_ref_bank.rd_data[61] -> gen_lane[2].u_lane.qq_carry[24]
+    shift, setup at SS
+         494.1      3  request_operand[4] -> cfg_mu[2] (crossing bound of 941 ps)
+
+The worst setup path is the coefficient update of lane 0, from the order
+select through the update product and the saturating add into the
+coefficient flops, as in release 1.0. The worst hold paths are scan hops
+(depth 0 is a scan output straight into the next scan input) from a flop
+on the ``mem`` branch into a flop on the ``est`` branch. The ECO repaired
+hold against its 10 ps margin and read 1.34 ps on the rerouted nets, as
+sign-off does, so the margin was not met on every path.
+
+Not run
+-------
+
+R19's own ``make signoff`` did not reach its checks, so no single
+``make signoff`` of release 1.1 has yet ended with every step passing.
+The ``signoff run`` above is not ``make signoff``'s, and ran before the
+hand-off views were committed, so ``rebuilt`` was not judged in it; it
+passed alone (``--only rebuilt``) on R19's views.

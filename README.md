@@ -13,7 +13,7 @@
 
 Release 1.1 keeps the frozen RTL and outline and prepares the block for a metal-only ECO. The base layers hold 54 groups of 16 spare cells (*Specification*, section "Spare cells"), one in each reference bank channel, two in the observation channel and the rest on a grid of at most 30 um, with a spare report in `make signoff`. The LEF obstructs every layer from M1 to M9 outside a cut-out around each pin, and a small top routes a wire to all 239 signal pins with no router marker (R17). The clock tree gives each facing pair of SRAMs its own buffer and each half two or more `BUFx16f` drivers. `make signoff` now builds and reads back the hand-off views before `signoff run`, and runs the command beside the project's checks.
 
-It is not signed off. Run R19, a `make signoff` of the release 1.1 scripts from a clean checkout, routed with no overflow and no router marker. After its ECO every clock net is at or under 54.1 ps of slew at SS, the skew is 75.9 ps and hold, hold buffers, SLVT cells and the spare report pass. The latest sink is 0.9 ps past the 350 ps insertion limit, and the coefficient port registers end 0.5 ps past the west window. R19 did not reach `signoff run` and the power, scan-shift and four-state scripts within the session; they were run by hand on its database where the record says so. See R18 and R19 in `runs/`.
+It is not signed off. Run R19, a `make signoff` of the release 1.1 scripts from a clean checkout whose flow is that of commit `b6fe364` (the record says how the checkout followed the commits), routed with no overflow and no router marker. After its ECO every clock net is at or under 54.1 ps of slew at SS and the skew is 75.9 ps. `signoff run` on its database ended `SIGNOFF PASS` with 28 checks (setup +20.4 ps at SS, hold +1.3 ps at FF, drop 1.08%), and the slew, spare, target, scan-shift, four-state and power scripts pass (idle 5.61%). The latest sink is 0.9 ps past the 350 ps insertion limit, and the coefficient port registers end 0.5 ps past the west window. R19's own `make signoff` stopped at the session's end after its views, so `signoff run` and the scripts were run by hand on its database, as its record says. See R18 and R19 in `runs/`.
 
 ![Routed layout, run R19](runs/r19_routed.png)
 
@@ -23,7 +23,7 @@ It is not signed off. Run R19, a `make signoff` of the release 1.1 scripts from 
 - The ECO took one `mem` east half driver to `BUFx24`, because two east `mem` nets routed 10 ps slower than the tree's estimate before it rerouted them, so that net has no larger size left.
 - The hand-off LEF and Liberty in `handoff/` are R19's, and sign-off's `rebuilt` check holds every `make signoff` to them. A change of the tree for the two misses above changes the Liberty, which must then be committed again from that run.
 - The cut-out around a pin is the larger of one routing pitch and the kit's spacing beside a wide shape (72 nm on M4 to M7), because one pitch gave the small top no access point (R17).
-- `runs/signoff.csv` still holds release 1.0's figures.
+- `runs/signoff.csv` holds R19's figures. Hold at FF is +1.3 ps on a scan hop from the `mem` branch into the `est` branch.
 
 ## Release 1.0
 
