@@ -141,8 +141,8 @@ proc nearest_region {pin regions} {
   set nearest ""
   set best 1e30
   foreach region $regions {
-    regexp {r(\d)c(\d)} $region -> row column
-    set distance [expr {abs($x - (2 * $column + 1) * $::die_width / 8) + abs($y - (2 * $row + 1) * $::die_height / 8)}]
+    lassign [level_centre region $region] centre_x centre_y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$region eq [region_of $x $y]} {
       set distance 0
     }
