@@ -32,7 +32,7 @@ Port                 Width  Dir  Clock   Description
 ``prdata``           32     out  pclk    Read data, zero outside a read's last cycle
 ``pready``           1      out  pclk    Transfer complete
 ``pslverr``          1      out  pclk    Transfer refused, valid with ``pready``
-``irq``              1      out  pclk    Estimation done and enabled, level
+``irq``              1      out  pclk    Enabled status bit set, level (section Releases)
 ``scan_en``          1      in           Scan shift enable, 0 in functional mode
 ``scan_in``          8      in           Scan chain inputs
 ``scan_out``         8      out          Scan chain outputs, 0 while ``scan_en`` is 0
@@ -70,25 +70,27 @@ accesses cross to the core clock and complete with wait states, typically
 4 to 6 ``pclk`` cycles. ``prdata`` is zero except in the last cycle of a
 read.
 
-=======  ===========  ======  ===========================================================
-Offset   Name         Access  Fields
-=======  ===========  ======  ===========================================================
-0x000    ``CMD``      W       bit 0 CAPTURE, bit 1 ESTIMATE (write 1 to start), reads 0
-0x004    ``STATUS``   R/W1C   bit 0 BUSY (R), bit 1 DONE (W1C), bit 2 CAPTURED (W1C),
-                              bit 3 CORE_RESET (R)
-0x008    ``IRQ_EN``   R/W     bit 0 enables ``irq`` on DONE
-0x00C    ``CHAIN``    R/W     bits 1:0 chain select, sent with each coefficient word
-0x010    ``DELAY``    R/W     bits 9:0 loop delay ``D`` in reference samples
-0x014    ``STEP``     R/W     bits 3:0 step-size shift ``mu``
-0x018    ``PASSES``   R/W     bits 3:0 passes per estimation, 0 means 16
-0x020    ``TAP0``     R/W     bits 15:0 filter tap h0, signed
-0x024    ``TAP1``     R/W     bits 15:0 filter tap h1
-0x028    ``TAP2``     R/W     bits 15:0 filter tap h2
-0x02C    ``TAP3``     R/W     bits 15:0 filter tap h3
-0x030    ``INFO``     R       bits 2:0 ``TAPS``, bits 7:4 coefficient count ``3 TAPS``
-0x100    ``COEF_I``   R/W     at ``0x100 + 8n``: bits 23:0 real part of coefficient ``n``
-0x104    ``COEF_Q``   R/W     at ``0x104 + 8n``: bits 23:0 imaginary part of coefficient ``n``
-=======  ===========  ======  ===========================================================
+=======  ===============  ======  ===========================================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ===========================================================
+0x000    ``CMD``          W       bit 0 CAPTURE, bit 1 ESTIMATE (write 1 to start), reads 0
+0x004    ``STATUS``       R/W1C   bit 0 BUSY (R), bit 1 DONE (W1C), bit 2 CAPTURED (W1C),
+                                  bit 3 CORE_RESET (R)
+0x008    ``IRQ_EN``       R/W     bit 0 enables ``irq`` on DONE
+0x00C    ``CHAIN``        R/W     bits 1:0 chain select, sent with each coefficient word
+0x010    ``DELAY``        R/W     bits 9:0 loop delay ``D`` in reference samples
+0x014    ``STEP``         R/W     bits 3:0 step-size shift ``mu``
+0x018    ``PASSES``       R/W     bits 3:0 passes per estimation, 0 means 16
+0x01C    ``IRQ_CAPTURE``  R/W     bit 0 enables ``irq`` on CAPTURED (release 1.2 only)
+0x020    ``TAP0``         R/W     bits 15:0 filter tap h0, signed
+0x024    ``TAP1``         R/W     bits 15:0 filter tap h1
+0x028    ``TAP2``         R/W     bits 15:0 filter tap h2
+0x02C    ``TAP3``         R/W     bits 15:0 filter tap h3
+0x030    ``INFO``         R       bits 2:0 ``TAPS``, bits 7:4 coefficient count ``3 TAPS``,
+                                  bits 11:8 layout revision
+0x100    ``COEF_I``       R/W     at ``0x100 + 8n``: bits 23:0 real part of coefficient ``n``
+0x104    ``COEF_Q``       R/W     at ``0x104 + 8n``: bits 23:0 imaginary part of coefficient ``n``
+=======  ===============  ======  ===========================================================
 
 Unlisted bits read 0 and are ignored on write. Coefficient reads return the
 24-bit value sign-extended to 32 bits. Every other address reads 0 and
@@ -105,7 +107,35 @@ after the start never shows the previous run. BUSY stays set until the
 job's end event arrives from the core, which for an estimation follows the
 transfer of every coefficient word. CAPTURED is set when a capture ends
 and DONE when the last coefficient word of an estimation has been taken.
-``irq`` is DONE AND ``IRQ_EN[0]``, from a ``pclk`` flop.
+
+``irq`` is driven from a ``pclk`` flop that takes the next values of the
+status bits and the enables, so it rises in the cycle in which DONE or
+CAPTURED is set, or in which its enable is written, and falls in the cycle
+in which the bit is cleared or the enable is written 0.
+
+Releases
+~~~~~~~~
+
+The two releases differ only in the register file. Software reads
+``INFO[11:8]`` to tell them apart.
+
+========================  ==================================  ==================================================
+Item                      Release 1.0 and 1.1                 Release 1.2
+========================  ==================================  ==================================================
+``INFO[11:8]``            0                                   1
+``IRQ_CAPTURE`` (0x01C)   not present, reads 0, writes are    bit 0 read/write, reset 0
+                          ignored
+``irq``                   DONE AND ``IRQ_EN[0]``              (DONE AND ``IRQ_EN[0]``) OR
+                                                              (CAPTURED AND ``IRQ_CAPTURE[0]``)
+========================  ==================================  ==================================================
+
+The capture enable is a register of its own, and not a second bit of
+``IRQ_EN``, because a release 1.1 driver may write ones to the unlisted
+bits of ``IRQ_EN`` and clears only DONE. In release 1.2 such a driver
+still never sees ``irq`` on CAPTURED, since it never writes
+``IRQ_CAPTURE``. A driver checks that ``INFO[11:8]`` is at least 1 before
+it writes ``IRQ_CAPTURE``. Writing 1 to CAPTURED in ``STATUS`` drops
+``irq`` when DONE AND ``IRQ_EN[0]`` is not also true.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -128,6 +158,7 @@ Core reset during a waiting coefficient access      Ends the access with ``pslve
 ``STATUS`` write of 1 to DONE in the cycle DONE     DONE ends up set: the setting event wins
 is set by the core
 ``STATUS`` write of 1 to CAPTURED as it is set      CAPTURED ends up set
+``IRQ_CAPTURE`` write of 1 as CAPTURED is set       ``irq`` rises in that cycle (release 1.2)
 Estimation without an earlier capture               Runs on whatever the SRAMs hold, ``p`` = 0
 ``coef_ready`` low for a long time                  The port holds its word, BUSY stays set
 ==================================================  ==================================================
@@ -143,8 +174,8 @@ transfer at once, drops ``coef_valid``, clears the coefficients to zero,
 and clears the captured phase. While it is seen in ``pclk`` the register
 file shows CORE_RESET, clears BUSY, DONE and CAPTURED, refuses every
 command and coefficient access with ``pslverr``, and ends an access that
-waits on the core with ``pslverr``. Register values written over APB are
-kept. CORE_RESET is set at most 3 ``pclk`` cycles after ``rst_n`` falls and
+waits on the core with ``pslverr``, and drops ``irq``. Register values
+written over APB, ``IRQ_EN`` and ``IRQ_CAPTURE`` among them, are kept. CORE_RESET is set at most 3 ``pclk`` cycles after ``rst_n`` falls and
 clears 2 to 4 ``pclk`` cycles after ``rst_n`` rises, so a command in the
 first ``pclk`` cycle after ``rst_n`` rises is refused and one 5 cycles
 later is accepted.

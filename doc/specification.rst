@@ -894,10 +894,118 @@ every other sink on the tree's estimate (R18, first tree). Gates and ties are fi
 fixed but take ``dont_touch`` only after the tree is built, since the tree
 reconnects every clock pin that it hangs on a leaf buffer and the database
 refuses that on a ``dont_touch`` cell. Scan stitching leaves every cell
-named ``spare_*`` out of the chains, so a spare flop taken into use is an
-unscanned flop, which its ECO must list. The spares stay in the final
-netlist and the GDS, and the project's scripts count them apart from the
-logic.
+named ``spare_*`` out of the chains, so an ECO that takes a spare flop
+must stitch it into a chain in metal to keep full scan. The spares stay in
+the final netlist and the GDS, and the project's scripts count them apart
+from the logic.
+
+Release 1.2 patch
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``IRQ_CAPTURE`` and the layout revision in ``INFO``
+(*DPD coefficient estimator interface*, section "Releases") as a change in
+the metal layers of release 1.1. The RTL and testbench change is
+``eco/irq_capture.patch``, which make applies to a copy under
+``build/eco1/source``. That copy is synthesised with release 1.1's
+synthesis script, and the netlist is the reference of the change's
+equivalence check. The RTL, testbench, constraints and flow scripts of
+release 1.1 stay as released, so ``make signoff`` rebuilds release 1.1's
+final database before it patches it.
+
+``eco/patch_database.tcl`` edits that database. It never uses a generated
+instance or net name. Registers are found by their RTL names
+(``u_apb_regs.captured``, the synchronizer ``u_apb_regs.u_sync_reset``),
+the ``irq`` register as the flop behind the ``irq`` port, and the read-data
+bits as the inputs of the output buffers of ``prdata[0]`` and
+``prdata[8]``. The other nets that the patch reads are found by function:
+every net in the cones of the register file is evaluated on 4,096 random
+vectors of the APB ports and the register outputs, from the Liberty
+function of its driver, and compared with the wanted function. A register
+holds its RTL value and drives the complement on ``QN``. The address bits
+above bit 4 are mostly 0 in the vectors, so each register word is decoded
+often. A match on every vector is not a proof, and the change's equivalence
+check is what proves the patch. Of several matching nets, the one whose
+driver is nearest the gate is taken, and port nets are never taken so that
+no port gains a load. The log names every net found and by which rule.
+
+=================  ===========================================  ==============
+Net read           Function                                     Net in R21
+=================  ===========================================  ==============
+write strobe       ``psel & penable & pwrite & ~reg_reset``     ``_010434_``
+access             ``psel & penable & ~reg_reset``              ``_010415_``
+words 4 to 7       ``paddr[11:5] == 0 & paddr[4]``              ``_035840_``
+address bits 3, 2  ``paddr[3] & paddr[2]``                      ``_035841_``
+``INFO`` select    ``paddr[11:2] == 0x00C``                     ``_035849_``
+``pwdata[0]``      ``pwdata[0]``                                ``net57``
+``pwrite``         ``pwrite``, and its complement               ``net81``,
+                                                                ``_035824_``
+reset              ``reg_reset``, the ``QN`` of the APB reset   ``u_apb_regs.``
+                   synchronizer                                 ``reg_reset``
+CAPTURED next      ``D`` of register ``u_apb_regs.captured``    ``_009236_``
+``irq`` next       ``D`` of the register behind ``irq``         ``_009234_``
+read data          inputs of the ``prdata[0]`` and              ``net186``,
+                   ``prdata[8]`` output buffers                 ``net208``
+=================  ===========================================  ==============
+
+The new logic takes 16 gates and one flop from four spare groups. The flop
+is the ``pclk`` spare flop nearest the centre of the register file, which
+is already a sink of the ``pclk`` tree, so no clock net changes. Each gate
+is the free cell of its type in the group nearest the pins that it joins.
+The new nets are named ``eco1_*``.
+
+===================  ===========  ==================================================================
+Spare cell           Type         Function and connections
+===================  ===========  ==================================================================
+``spare_48_sdfh0``   ``SDFHx1``   ``IRQ_CAPTURE``: ``D`` from ``capture_next``, ``QN`` is
+                                  ``irq_capture_n``, scan from ``request_operand[20]`` to
+                                  ``request_code[1]`` in chain 7, ``SE`` on the local ``scan_en``
+``spare_48_maj0``    ``MAJx2``    ``word_7``: words 4 to 7 AND address bits 3, 2 (third input low)
+``spare_50_nand0``   ``NAND2x1``  ``write_7_n``: NOT(``word_7`` AND write strobe)
+``spare_50_inv0``    ``INVx2``    ``write_7``
+``spare_48_nor0``    ``NOR2x1``   ``capture_hold``: ``IRQ_CAPTURE`` AND NOT reset
+``spare_48_aoi0``    ``AOI22x1``  ``capture_next_n``: NOT((``write_7`` AND ``pwdata[0]``) OR
+                                  (``write_7_n`` AND ``capture_hold``))
+``spare_48_inv0``    ``INVx2``    ``capture_next``, to ``D`` of ``spare_48_sdfh0``
+``spare_49_aoi0``    ``AOI22x1``  ``irq_next_n``: NOT((CAPTURED next AND ``capture_next``) OR
+                                  ``irq`` next), the fourth input high
+``spare_49_inv0``    ``INVx2``    ``irq_next``, to ``D`` of the ``irq`` register
+``spare_50_nand1``   ``NAND2x1``  ``read_7_n``: NOT(``word_7`` AND access)
+``spare_48_nor1``    ``NOR2x1``   ``read_7_set``: ``IRQ_CAPTURE`` AND ``word_7`` AND access
+``spare_49_nand0``   ``NAND2x1``  ``info_n``: NOT(``INFO`` select AND access)
+``spare_49_nor0``    ``NOR2x1``   ``read_info``: ``INFO`` select AND access AND NOT ``pwrite``
+``spare_50_aoi0``    ``AOI22x1``  ``prdata_0_n``: NOT((``read_7_set`` AND NOT ``pwrite``) OR read
+                                  data bit 0), the fourth input high
+``spare_51_inv0``    ``INVx2``    ``prdata_0``, to the ``prdata[0]`` output buffer
+``spare_51_nor0``    ``NOR2x1``   ``prdata_8_n``: NOT(``read_info`` OR read data bit 8)
+``spare_51_inv1``    ``INVx2``    ``prdata_8``, to the ``prdata[8]`` output buffer
+===================  ===========  ==================================================================
+
+The cone that the change bypasses stays in place with its inputs driven:
+the old ``D`` net of the ``irq`` register and the old read-data nets now
+feed the new gates. Reads of 0x01C and of ``INFO`` complete with no wait
+state and no error, as before, so their read strobe is the access term
+AND NOT ``pwrite``.
+
+The flop joins chain 7, the ``pclk`` chain, between the two linked flops
+whose hop it lengthens least, here by 0 um because it lies between them.
+``scripts/scan_chains.tcl`` traces the chains of the changed database by
+connectivity, and that chain file drives the scan-shift simulation.
+
+Only the patch's nets are routed, 39 in all: the new nets, the nets that
+gain or lose a pin, and the tie nets of the groups used.
+``eco/route_patch.tcl`` reads the patched database as DEF in a scratch
+session, turns every other signal net into a special net whose wires are
+special boxes of the same shapes, with the patches (``RECT``) read from the
+DEF, and routes the patch's nets alone. The router therefore treats every
+other wire as fixed metal and cannot move a neighbour or a clock trunk.
+``eco/splice_routes.tcl`` then writes each routed wire into the patched
+database step by step. A router marker between a patch net and a held net
+at a spare cell's pin shows a pin that cannot be reached without moving a
+held wire. The cell is then listed as blocked and the patch is made again
+without it. In R22 both ``NAND2`` of group 48 were blocked, because an
+``M2`` wire of net ``_013643_`` runs over their outputs, and the second
+attempt routed with no marker. A marker anywhere else stops the build.
+The tie-high net of group 48 is left with its tie cell alone and no wire.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -2,10 +2,11 @@
 set -u -o pipefail
 
 usage() {
-  echo "usage: $0 [--netlist FILE] [--chains FILE] [--out DIR]"
+  echo "usage: $0 [--netlist FILE] [--chains FILE] [--out DIR] [--taken \"NAMES\"]"
   echo "  --netlist FILE  stitched netlist, build/flow/results/asap7/dpd_est/base/6_final.v by default"
   echo "  --chains FILE   chain order written at stitching, scan_chains.txt beside the netlist by default"
   echo "  --out DIR       work folder, build/scan_shift by default"
+  echo "  --taken NAMES   spare flops that an ECO stitched into the chains, separated by spaces"
 }
 
 fail() {
@@ -20,12 +21,14 @@ cd "$repo"
 netlist=build/flow/results/asap7/dpd_est/base/6_final.v
 chains=""
 out=build/scan_shift
+taken=""
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || { usage; fail "option $1 needs a value"; }
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --taken) taken=$2; shift 2 ;;
     *) usage; fail "unknown option $1" ;;
   esac
 done
@@ -41,10 +44,22 @@ for file in "$netlist" "$chains" $bench $macros; do
 done
 mkdir -p "$out" || fail "cannot create $out"
 
-# spare flops are stitched into no chain
-grep -q '[[:space:]]spare_' "$chains" && fail "$chains names a spare flop"
+# spare flops are stitched into no chain, apart from those an ECO took
+taken_count=0
+for name in $taken; do
+  [[ $name =~ ^spare_[0-9]+_[a-z]+[0-9]+$ ]] || fail "--taken names $name, which is not a spare"
+  [ $(grep -cE "^[0-7] [0-9]+ $name\$" "$chains") -eq 1 ] || fail "$chains does not name the taken spare $name once"
+  taken_count=$((taken_count + 1))
+done
+[ -z "$(printf '%s\n' $taken | sort | uniq -d)" ] || fail "--taken names a spare twice"
+stray=$(grep '[[:space:]]spare_' "$chains" | awk -v taken=" $taken " '!/^#/ && NF == 3 && index(taken, " " $3 " ") { next } { print }')
+[ -z "$stray" ] || fail "$chains names a spare flop${taken:+ that --taken does not list}"
 spares=$(grep -cE '^\s*SDFH\w+\s+spare_' "$netlist")
-echo "sim_scan_shift: $spares spare flops in the netlist, in no chain, left out of the shift"
+if [ $taken_count -eq 0 ]; then
+  echo "sim_scan_shift: $spares spare flops in the netlist, in no chain, left out of the shift"
+else
+  echo "sim_scan_shift: $((spares - taken_count)) spare flops in the netlist, in no chain, left out of the shift, $taken_count taken into the chains"
+fi
 
 # chain order as hierarchical references
 # odb escapes the brackets of a flop's name, write_verilog writes the name as one escaped identifier

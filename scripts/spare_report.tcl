@@ -122,9 +122,51 @@ dict for {group members} $groups {
     [expr {([tcl::mathfunc::min {*}$bottom] + [tcl::mathfunc::max {*}$top]) / 2.0}]]
 }
 
-# spare inputs: every one on a tie of its own group
+# taken spares
+# A spare is taken once one of its inputs leaves its group's tie nets or its output drives a net.
+set taken {}
+dict for {group members} $groups {
+  set tie_nets [list spare_${group}_one spare_${group}_zero]
+  foreach inst $members {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set on_logic {}
+    set on_tie 0
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set drives 1
+        }
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        if {[$net getName] in $tie_nets} {
+          incr on_tie
+        } else {
+          lappend on_logic [[$iterm getMTerm] getName]
+        }
+      }
+    }
+    if {[llength $on_logic] || $drives} {
+      dict set taken $inst [list $group $on_logic $on_tie $drives]
+    }
+  }
+}
+
+# spare inputs: every one on a tie of its own group, unless the cell is taken
+# A taken cell may keep some inputs on its ties (a NAND2 used as an inverter), but only while its output drives logic.
 dict for {group members} $groups {
   foreach inst $members {
+    if {[dict exists $taken $inst]} {
+      lassign [lrange [dict get $taken $inst] 1 end] on_logic on_tie drives
+      if {$on_tie && !$drives} {
+        fail "spare [$inst getName] is half connected: [join $on_logic {, }] on logic, $on_tie inputs on the ties of group $group, output open"
+      }
+    }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![$iterm isInputSignal] || $pin eq "CLK"} {
@@ -133,6 +175,9 @@ dict for {group members} $groups {
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         fail "spare input [$inst getName]/$pin is open"
+        continue
+      }
+      if {[dict exists $taken $inst]} {
         continue
       }
       set driver [$net getFirstOutput]
@@ -194,10 +239,6 @@ dict for {group members} $groups {
       continue
     }
     incr spare_flops
-    set output [[$inst findITerm QN] getNet]
-    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
-      fail "spare flop [$inst getName] is in a scan chain or in use: QN drives net [$output getName]"
-    }
     set branch [clock_branch $inst]
     if {[dict exists $branches $branch]} {
       dict incr branches $branch
@@ -377,51 +418,106 @@ while {[llength $pending]} {
   }
 }
 
-# largest distance from a logic cell to the nearest group, centre to centre
+# groups with a free cell, by type
+set free_groups {}
+dict for {group members} $groups {
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![dict exists $taken $inst]} {
+      dict lappend free_groups $master $group
+    }
+  }
+}
+set any_free [lsort -unique -integer [concat {*}[dict values $free_groups]]]
+if {![llength $any_free]} {
+  stop "no free spare cell left in $::env(SPARE_ODB)"
+}
+
+# largest distance from a logic cell to the nearest of some groups, centre to centre
 # A cell nearer to some group than the largest distance so far cannot set it, so its search stops there.
-set group_points [dict values $centres]
-set group_names [dict keys $centres]
-set largest -1.0
-set farthest {}
-set logic_cells 0
+set logic_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]
       || [string match spare_* [$inst getName]] || [dict exists $clock_cells $inst]} {
     continue
   }
-  incr logic_cells
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set nearest 1e18
-  set nearest_group ""
-  foreach point $group_points name $group_names {
-    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set nearest_group $name
-      if {$nearest <= $largest} {
-        break
-      }
-    }
-  }
-  if {$nearest > $largest} {
-    set largest $nearest
-    set farthest [list $inst $x $y $nearest_group]
-  }
+  lappend logic_cells [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-if {!$logic_cells} {
+if {![llength $logic_cells]} {
   stop "no logic cell in $::env(SPARE_ODB)"
 }
-lassign $farthest inst x y group
+proc farthest_cell {group_names} {
+  set group_points [lmap name $group_names {dict get $::centres $name}]
+  set largest -1.0
+  set farthest {}
+  foreach cell $::logic_cells {
+    lassign $cell inst x y
+    set nearest 1e18
+    set nearest_group ""
+    foreach point $group_points name $group_names {
+      set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_group $name
+        if {$nearest <= $largest} {
+          break
+        }
+      }
+    }
+    if {$nearest > $largest} {
+      set largest $nearest
+      set farthest [list $inst $x $y $nearest_group]
+    }
+  }
+  return [list $largest {*}$farthest]
+}
+set overall [farthest_cell $any_free]
+lassign $overall largest inst x y group
 lassign [dict get $centres $group] group_x group_y
 say ""
 set line [format "largest distance from a logic cell to a group: %.2f um, from %s (%s) at (%.2f, %.2f) um to group %s at (%.2f, %.2f) um, over %d logic cells, limit %s um" \
-  [um $largest] [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $group [um $group_x] [um $group_y] $logic_cells $distance_max]
+  [um $largest] [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $group [um $group_x] [um $group_y] [llength $logic_cells] $distance_max]
 say $line
 if {[um $largest] > $distance_max} {
   fail [format "largest distance %.2f um, from %s to group %s, is over the limit of %s um" [um $largest] [$inst getName] $group $distance_max]
+}
+
+# cells taken and the spares left
+say ""
+say "spare cells taken: [dict size $taken]"
+if {[dict size $taken]} {
+  set taken_counts {}
+  dict for {inst use} $taken {
+    dict incr taken_counts [list [[$inst getMaster] getName] [lindex $use 0]]
+  }
+  say ""
+  say [format "%-24s %6s %6s" Cell Group Taken]
+  foreach key [lsort -index 0 [lsort -integer -index 1 [dict keys $taken_counts]]] {
+    say [format "%-24s %6s %6d" {*}$key [dict get $taken_counts $key]]
+  }
+  say ""
+  say [format "%-24s %6s  %s" "Taken cell" Group Cell]
+  set rows [lmap {inst use} $taken {list [$inst getName] [lindex $use 0] [[$inst getMaster] getName]}]
+  foreach row [lsort -index 0 $rows] {
+    say [format "%-24s %6s  %s" {*}$row]
+  }
+}
+say ""
+say "largest distance from a logic cell to a free cell of each type, over the groups that still have one:"
+foreach type [lsort [dict keys $types]] {
+  if {[string match TIE* $type]} {
+    continue
+  }
+  if {![dict exists $free_groups $type]} {
+    say [format "%-24s no free cell left" $type]
+    continue
+  }
+  set type_groups [lsort -unique -integer [dict get $free_groups $type]]
+  set result [expr {$type_groups eq $any_free ? $overall : [farthest_cell $type_groups]}]
+  lassign $result largest inst x y group
+  say [format "%-24s %6.2f um, from %s to group %s, %d groups" $type [um $largest] [$inst getName] $group [llength $type_groups]]
 }
 
 say ""

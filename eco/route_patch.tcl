@@ -1,0 +1,225 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef [split $::env(ADDITIONAL_LEFS)] {
+  if {$lef ne ""} {
+    read_lef $lef
+  }
+}
+read_def $::env(ROUTE_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set started [clock seconds]
+
+set patch_nets {}
+set file [open $::env(PATCH_NETS)]
+foreach name [split [string trim [read $file]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route: no net $name"
+  }
+  dict set patch_nets $name $net
+}
+close $file
+
+# held wiring
+# The router moves neighbouring wires and clock trunks whatever their wire type, so every other
+# signal net becomes a special net whose wires are special boxes of the same shapes. The router
+# then treats them as fixed metal and routes only the patch's nets.
+# Wire segments and vias come from the path iterator. Patches (RECT) can't be read from a wire here,
+# so they come from the DEF, where each stands on a line of its own after its point.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$path_shape cget -point]
+        lappend shapes [list $via [$point getX] [$point getY]]
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+proc def_patches {def} {
+  set patches {}
+  set file [open $def]
+  set net ""
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    }
+    if {[string first RECT $line] < 0} {
+      continue
+    }
+    if {![regexp {(?:NEW|ROUTED|FIXED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y left bottom right top]} {
+      error "route: cannot read the patch in '$line'"
+    }
+    dict lappend patches $net [list $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+  }
+  close $file
+  return $patches
+}
+set patches [def_patches $::env(ROUTE_DEF)]
+set held 0
+set held_shapes 0
+set patched_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $patch_nets [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  $net setSpecial
+  incr held
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [wire_shapes $wire]
+  if {[dict exists $patches [$net getName]]} {
+    incr patched_nets
+    foreach patch [dict get $patches [$net getName]] {
+      lappend shapes [lreplace $patch 0 0 [$tech findLayer [lindex $patch 0]]]
+    }
+  }
+  odb::dbWire_destroy $wire
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    odb::dbSBox_create $special {*}$shape NONE
+    incr held_shapes
+  }
+}
+set patch_owners [llength [lmap name [dict keys $patches] {expr {[dict exists $patch_nets $name] ? [continue] : $name}}]]
+if {$patched_nets != $patch_owners} {
+  error "route: patches of [expr {$patch_owners - $patched_nets}] nets in the DEF found no held net"
+}
+puts "route: $held nets held as special nets with $held_shapes shapes, [dict size $patch_nets] nets to route,\
+  [expr {[clock seconds] - $started}] s"
+
+# routing of the patch's nets alone
+set_thread_count $::env(NUM_CORES)
+source flow/route_pre_global.tcl
+global_route -verbose
+detailed_route -output_drc $::env(ROUTE_DRC) -drc_report_iter_step 1 -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+# markers
+# A marker between a patch net and a held net at a spare cell's pin means that the pin can't be
+# reached without moving a held wire. The cell is written to the blocked list, so that the next
+# attempt of the patch takes another one.
+set markers {}
+if {[file exists $::env(ROUTE_DRC)]} {
+  set report [open $::env(ROUTE_DRC)]
+  foreach {- type sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} [read $report]] {
+    lappend markers [list $type $sources $box]
+  }
+  close $report
+}
+set blocked {}
+set dbu [$block getDbUnitsPerMicron]
+foreach marker $markers {
+  lassign $marker type sources box
+  puts "route: marker $type, $sources, $box"
+  if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> left bottom right top]} {
+    error "route: cannot read the marker box '$box'"
+  }
+  set area [lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}]
+  foreach source $sources {
+    set name [string range $source 4 end]
+    if {![string match net:* $source] || ![dict exists $patch_nets $name]} {
+      continue
+    }
+    foreach iterm [[dict get $patch_nets $name] getITerms] {
+      set inst [$iterm getInst]
+      set pin [$iterm getBBox]
+      if {[string match spare_* [$inst getName]] && [$pin xMin] <= [lindex $area 2] && [$pin xMax] >= [lindex $area 0] \
+          && [$pin yMin] <= [lindex $area 3] && [$pin yMax] >= [lindex $area 1]} {
+        dict set blocked [$inst getName] "[[$iterm getMTerm] getName] under $sources at $box"
+      }
+    }
+  }
+}
+if {[dict size $blocked]} {
+  set file [open $::env(PATCH_BLOCKED) a]
+  dict for {name reason} $blocked {
+    puts "route: $name is blocked, its pin $reason"
+    puts $file $name
+  }
+  close $file
+}
+puts "route: [llength $markers] router markers"
+
+# the patch's wires, one encoder step a line
+write_def $::env(ROUTE_WIRES).def
+set routed_patches [def_patches $::env(ROUTE_WIRES).def]
+set out [open $::env(ROUTE_WIRES) w]
+set unrouted {}
+dict for {name net} $patch_nets {
+  set wire [$net getWire]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts "route: $name has one pin left and no wire"
+    continue
+  }
+  if {$wire eq "NULL"} {
+    lappend unrouted $name
+    continue
+  }
+  puts $out "net $name"
+  set net_patches [expr {[dict exists $routed_patches $name] ? [dict get $routed_patches $name] : {}}]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    switch $opcode {
+      0 { puts $out "path [[$decoder getLayer] getName] [$decoder getWireType]" }
+      1 { puts $out "junction [$decoder getJunctionValue] [$decoder getWireType]" }
+      4 {
+        set point [$decoder getPoint]
+        puts $out "point $point [$decoder getJunctionId]"
+      }
+      5 {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+        puts $out "point_ext [$decoder getPoint_ext] [$decoder getJunctionId]"
+      }
+      6 { puts $out "via [[$decoder getVia] getName] [$decoder getJunctionId]" }
+      7 { puts $out "tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]" }
+      8 {
+        lassign [lindex $net_patches 0] layer left bottom right top
+        lassign $point x y
+        puts $out "rect [expr {$left - $x}] [expr {$bottom - $y}] [expr {$right - $x}] [expr {$top - $y}]"
+        set net_patches [lrange $net_patches 1 end]
+      }
+      9 - 10 {}
+      12 { break }
+      default { error "route: routed wire of $name has opcode $opcode" }
+    }
+  }
+  if {[llength $net_patches]} {
+    error "route: [llength $net_patches] patches of $name left over"
+  }
+  puts $out "end"
+}
+close $out
+if {[llength $unrouted]} {
+  error "route: nets left unrouted: [join $unrouted {, }]"
+}
+if {[llength $markers]} {
+  error "route: [llength $markers] router markers, see $::env(ROUTE_DRC)"
+}
+puts "route: [dict size $patch_nets] nets routed in [expr {[clock seconds] - $started}] s"
