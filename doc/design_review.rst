@@ -8,7 +8,10 @@ pass the clock plan was changed to a tree balanced by construction, and a
 reading of that change, costed from the kit's SS, TT and FF tables, found
 DR-21 to DR-25. Release 1.1 added spare cells, an abstract of every layer
 and margin on the clock nets, and a reading of that plan against the
-release 1.0 scripts and records found DR-26 to DR-31. Each finding below
+release 1.0 scripts and records found DR-26 to DR-31. Release 1.2 changes
+the register file as a metal-only change of release 1.1, and a reading of
+that plan against the register file, the interface, the spare cells and
+the release 1.1 records found DR-32 to DR-36. Each finding below
 has its fix and the test or run that covers it. The bench runs are those of
 the top-level testbench (``+test=NAME``).
 
@@ -335,3 +338,68 @@ the top-level testbench (``+test=NAME``).
        report: every clock net with its driver and size, 53.9 ps at most at
        SS after the ECO. The ECO took one ``mem`` east half driver to
        ``BUFx24`` in R19 and R20, so that net has no larger size left.
+   * - DR-32
+     - An incremental detailed route also moves neighbouring wires and
+       clock trunks, whatever their wire type. Near the ``pclk`` groups,
+       the ``clk`` entry and the APB pins, one moved clock wire would fail
+       slew, skew (76.9 of 80 ps), the latest sink (344.0 of 350 ps) or
+       hold (+2.2 ps), as neighbours did to two ``mem`` nets in R19, and no
+       cell may be changed to repair it.
+     - Serious
+     - Only the patch's nets are routed. Every other signal net is held as
+       a special net of the same shapes while they are, and a pin that
+       cannot be reached without moving a held wire is reported and its
+       spare cell left out.
+     - R22: ``[frozen]`` with ``base_layers``, ``clock_tree``, ``ports``,
+       ``pins``, ``pin_order`` and ``outline``, and the goal of no more
+       nets rerouted than the patch's 39. The clock report, clock-pin slew,
+       port-register and target scripts run on the changed database.
+   * - DR-33
+     - Leaving the new flop out of the chains with ``SI`` and ``SE`` tied
+       low gives up full scan: the flop can be neither loaded nor unloaded,
+       the faults of its cone and of the new ``irq`` and ``prdata`` terms
+       are untestable, and the ``irq`` flop captures an unknown in scan
+       capture when the new term decides it.
+     - Serious
+     - The spare flop joins the ``pclk`` chain in metal between the two
+       linked flops whose hop it lengthens least, with ``SE`` on their
+       local ``scan_en`` net.
+     - R22: ``scripts/scan_chains.tcl`` traces chain 7 at 209 flops with
+       ``spare_48_sdfh0`` in it, and the scan-shift simulation of the
+       changed netlist passes through every chain.
+       ``tests/cases/scan_chain_si_moved.tcl`` fails the tracer.
+   * - DR-34
+     - A configuration of another name had no locked limits file of its
+       name, so the lock could not show that the same limits bind it, and
+       its record rows would fall under the level's name.
+     - Serious
+     - The locked ``dpd_est_eco1.limits.toml`` includes the level's limits,
+       and the change's configuration is ``signoff/dpd_est_eco1.toml``,
+       named ``dpd_est_eco1``, with its ``[frozen]`` table and goals.
+     - ``signoff run --only lock`` passes on both configurations (CI runs
+       it with each bench). R22's rows for ``dpd_est_eco1`` in the record.
+   * - DR-35
+     - The plan leaned on a byte-identical rebuild of R21, shown only on
+       one host. A rebuild that differs stops on a checksum, and without
+       one the patch's generated instance and net names (a hold buffer's,
+       a gate's) point at other logic.
+     - Serious
+     - The patch finds every net by RTL register and port names or by its
+       logic function, and the spare groups by clock branch and distance,
+       never by a generated name. ``[frozen]`` is taken against the
+       rebuilt base. ``eco/base.sha256`` holds R21's checksum, the build
+       says whether the base matches, and ``make signoff`` fails when it
+       does not.
+     - R22's patch log names each net found and by which rule; its base
+       check line. A rebuild of the patch from a fresh copy of the base
+       gave the same log.
+   * - DR-36
+     - With the enable in ``IRQ_EN`` bit 1, a release 1.1 driver that
+       writes all ones to ``IRQ_EN``, which the release 1.1 interface
+       allows, and clears only DONE gets an ``irq`` that stays high after
+       its first capture until the next capture starts.
+     - Serious
+     - The enable is ``IRQ_CAPTURE`` at 0x01C, an unused word that release
+       1.1 reads as 0 and ignores on write.
+     - Bench case ``irq_legacy_driver``: an all-ones write to ``IRQ_EN``,
+       then a capture, with ``irq`` low. It fails on release 1.1's RTL.

@@ -46,6 +46,50 @@ Run                      Checks                                                 
 seeds)                   together mid-capture.
 =======================  ==============================================================  ==================
 
+Release 1.2
+~~~~~~~~~~~
+
+The release 1.2 bench is the top-level testbench with
+``eco/irq_capture.patch`` applied. Its model of ``irq`` and ``INFO``
+follows release 1.2, and a monitor checks ``irq`` against (DONE AND
+``IRQ_EN[0]``) OR (CAPTURED AND ``IRQ_CAPTURE[0]``) on every ``STATUS``
+read, from the enables last written. Every run checks ``INFO[11:8]`` = 1
+at power-on. The design file of the change lists the eleven release 1.1
+runs and ``irq_capture``, which runs the ten cases below one after the
+other, each from both resets held for 50 ns. Sign-off allows at most 12
+runs, so the cases share one run. Each case is also a run of its own
+(``+test=NAME``).
+
+======================  =============================================================  =========
+Case                    Checks                                                         Findings
+======================  =============================================================  =========
+``irq_done``            ``IRQ_EN`` alone, with CAPTURED set and ``IRQ_CAPTURE`` 0:
+                        ``irq`` stays low through the capture and rises on DONE.
+                        Enable writes and a ``STATUS`` write of 1 to DONE move
+                        ``irq`` in their own cycle.
+``irq_captured``        ``IRQ_CAPTURE`` alone: reset value 0, an all-ones write reads
+                        back 1, ``irq`` rises with CAPTURED and falls at the next
+                        capture start. DONE has no effect.
+``irq_both``            Both enables. Either term alone keeps ``irq`` high.
+``irq_clear``           A ``STATUS`` write of 1 to CAPTURED drops ``irq`` at once.
+``irq_capture_race``    The ``IRQ_CAPTURE`` write swept over 7 ``pclk`` edges around
+                        the edge on which CAPTURED is set. ``irq`` rises on the later
+                        of the two, on the write's own edge when they meet.
+``irq_reset_apb``,      50 ns resets while ``irq`` is high from CAPTURED: ``irq``,
+``irq_reset_core``,     CAPTURED and ``IRQ_CAPTURE`` afterwards, and the next
+``irq_reset_both``      capture. ``IRQ_CAPTURE`` survives ``rst_n`` alone.
+``irq_legacy_driver``   An all-ones write to ``IRQ_EN``, then a capture, with ``irq``  DR-36
+                        low. DONE then raises it.
+``revision``            ``INFO[11:8]`` = 1 and the rest of ``INFO`` unchanged, across
+                        both resets.
+======================  =============================================================  =========
+
+``eco/cases_on_base.sh`` builds the release 1.2 bench against release
+1.1's RTL and passes only if every named run fails there. ``make
+eco1-cases-on-base`` runs it on ``irq_capture`` and the ten cases, and CI
+runs it. Given the patched RTL, on which the cases pass, the script fails
+(``irq_done passes on the given RTL``).
+
 The top-level, four-state and scan shift benches take the ``dpd_est``
 instance from ``tb/dpd_est_dut.svh``. Includes, in the benches and in the
 RTL, are named from the root of the checkout, from which every simulation
@@ -55,7 +99,8 @@ Coverage and mutants
 --------------------
 
 ``signoff run signoff/dpd_est.toml --only lock,design,bench,coverage,mutants``
-runs the bench, its coverage and the mutant draw. Mutants that survive get
+runs the bench, its coverage and the mutant draw, and the same run of
+``signoff/dpd_est_eco1.toml`` does so for the patched RTL and bench. Mutants that survive get
 a better test where a test at the ports can show them. The rails case
 clamps every coefficient part at both rails, the carry case places every
 decimator sum and the cross-lane sum a few LSBs below a carry, and the

@@ -37,7 +37,7 @@ max = 0
 # the nets whose pins the patch changes, as its log lists them
 [[goal]]
 figure = "nets_rerouted"
-max = 38
+max = 39
 
 [[mode]]
 name = "func"

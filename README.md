@@ -45,7 +45,7 @@ The SRAM timing views are typical only, so paths through the macros, their power
 ### Open in release 1.1
 
 - Skew is 76.9 ps against 80 ps. The SRAM clock pins routed 7.5 ps earlier than the tree's estimate and the flops 4 to 5 ps later (R20, R21).
-- Three clock nets route over the tree's 55 ps build slew and are mended by the ECO. Two `mem` nets on the east side share tracks with the other branches' east nets, and one synthesis gate (`ICGx2`) is over the build slew already on the estimate (causes in the R19 record). The ECO takes `clock_mem_east_3` to `BUFx24`, so that net has no larger size left, against the plan's aim of a larger size free on every clock net. Of 840 clock nets, 56 are driven at the largest size of their list (R21's slew report). This stands in `signoff/pending`.
+- Three clock nets route over the tree's 55 ps build slew and are mended by the ECO. Two `mem` nets on the east side share tracks with the other branches' east nets, and one synthesis gate (`ICGx2`) is over the build slew already on the estimate (causes in the R19 record). The ECO takes `clock_mem_east_3` to `BUFx24`, so that net has no larger size left, against the specification's aim of a larger size free on every clock net. Of 840 clock nets, 56 are driven at the largest size of their list (R21's slew report). This stands in `signoff/pending`.
 - Hold at FF is +2.2 ps, on a scan hop from an SRAM slice register on the `mem` branch into a lane register on the `est` branch.
 - The cut-out around a pin is the larger of one routing pitch and the kit's spacing beside a wide shape (72 nm on M4 to M7), because one pitch gave the small top no access point (R17).
 - The routed SRAM leads are not computed by any script. On the tree's estimate they are 24.3 to 33.2 ps at SS.
