@@ -51,6 +51,7 @@ proc worst {delay args} {
   return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 set failed 0
+set worst_slack {setup {} hold {}}
 set rows {}
 foreach name $nets {
   lappend rows [list "through $name" [list -through [get_nets $name]]]
@@ -69,11 +70,16 @@ foreach row $rows {
     }
     lassign $result slack from to
     append line [format "  %s %8.1f ps (%s to %s)" $check $slack $from $to]
+    if {[dict get $worst_slack $check] eq "" || $slack < [dict get $worst_slack $check]} {
+      dict set worst_slack $check $slack
+    }
     if {$slack < $margin} {
       set failed 1
     }
   }
   puts $line
 }
+puts [format "patch paths %s %s: worst setup %.1f ps, worst hold %.1f ps, margin %s ps" $corner $mode \
+  [dict get $worst_slack setup] [dict get $worst_slack hold] $margin]
 puts "PATCH PATHS $corner $mode [expr {$failed ? "FAIL" : "PASS"}]"
 exit $failed

@@ -114,6 +114,20 @@ if {$patched_nets != $patch_owners} {
 puts "route: $held nets held as special nets with $held_shapes shapes, [dict size $patch_nets] nets to route,\
   [expr {[clock seconds] - $started}] s"
 
+# keep-outs where an earlier attempt's wires broke a rule against held metal that the router, which
+# sees held nets as special, does not check (corner spacing)
+set keepouts 0
+if {[file exists $::env(PATCH_KEEPOUTS)]} {
+  set file [open $::env(PATCH_KEEPOUTS)]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line layer left bottom right top
+    odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
+    incr keepouts
+  }
+  close $file
+}
+puts "route: $keepouts keep-outs"
+
 # routing of the patch's nets alone
 set_thread_count $::env(NUM_CORES)
 source flow/route_pre_global.tcl

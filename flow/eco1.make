@@ -11,7 +11,7 @@ ECO1_RESULTS   := $(FLOW_BUILD)/results/asap7/dpd_est/eco1
 ECO1_LOGS      := $(FLOW_BUILD)/logs/asap7/dpd_est/eco1
 ECO1_VIEWS     := build/views_eco1
 ECO1_ODB       := $(ECO1_RESULTS)/6_final.odb
-ECO1_SCRIPTS   := eco/patch_database.tcl eco/route_patch.tcl eco/splice_routes.tcl flow/route_pre_global.tcl
+ECO1_SCRIPTS   := eco/patch_database.tcl eco/route_patch.tcl eco/splice_routes.tcl eco/check_patch_drc.tcl flow/route_pre_global.tcl
 ORFS_ECO1      := $(ORFS) FLOW_VARIANT=eco1
 # the router's result depends on the thread count, so the patch is routed on a fixed one
 ECO1_THREADS   := 4
@@ -87,24 +87,43 @@ $(STAMPS)/eco1.done: $(STAMPS)/eco1.digest $(ECO1_BASE_CHECK)
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	cp $(ECO_LOGS)/*.log $(ECO1_LOGS)/
-	@# a routing attempt that finds a spare pin under a held wire lists the cell, and the patch is made again without it
-	@touch $(ECO1_PATCH)/blocked.txt; \
-	for attempt in 1 2 3 4; do \
+	@# An attempt that finds a spare pin under a held wire lists the cell, and the patch is made again
+	@# without it. One whose spliced wires break a rule against held metal that the scratch router
+	@# does not check gets keep-outs there, and the patch's nets are routed again.
+	@touch $(ECO1_PATCH)/blocked.txt $(ECO1_PATCH)/keepouts.txt; \
+	for attempt in 1 2 3 4 5 6; do \
 	  blocked=$$(wc -l < $(ECO1_PATCH)/blocked.txt); \
 	  PATCH_BASE=$(ECO_RESULTS)/6_final.odb PATCH_OUT=$(ECO1_PATCH)/patched.odb PATCH_DEF=$(ECO1_PATCH)/patched.def \
 	    PATCH_NETS=$(ECO1_PATCH)/nets.txt PATCH_BLOCKED=$(ECO1_PATCH)/blocked.txt \
 	    $(ORFS_ECO1) NUM_CORES=$(ECO1_THREADS) run RUN_SCRIPT=eco/patch_database.tcl RUN_LOG_NAME_STEM=6_0_patch_$$attempt || exit 1; \
-	  ROUTE_DEF=$(ECO1_PATCH)/patched.def PATCH_NETS=$(ECO1_PATCH)/nets.txt PATCH_BLOCKED=$(ECO1_PATCH)/blocked.txt \
-	    ROUTE_DRC=$(ECO1_PATCH)/route_drc.rpt ROUTE_WIRES=$(ECO1_PATCH)/wires.txt ROUTE_END_ITERATION=$(ECO1_ROUTE_END) \
-	    $(ORFS_ECO1) NUM_CORES=$(ECO1_THREADS) run RUN_SCRIPT=eco/route_patch.tcl RUN_LOG_NAME_STEM=6_0_route_$$attempt && \
-	    { cp $(ECO1_LOGS)/6_0_patch_$$attempt.log $(ECO1_LOGS)/6_0_patch.log; \
-	      cp $(ECO1_LOGS)/6_0_route_$$attempt.log $(ECO1_LOGS)/6_0_route.log; break; }; \
-	  if [ $$(wc -l < $(ECO1_PATCH)/blocked.txt) -eq $$blocked ] || [ $$attempt -eq 4 ]; then \
+	  if ! ROUTE_DEF=$(ECO1_PATCH)/patched.def PATCH_NETS=$(ECO1_PATCH)/nets.txt PATCH_BLOCKED=$(ECO1_PATCH)/blocked.txt \
+	      PATCH_KEEPOUTS=$(ECO1_PATCH)/keepouts.txt ROUTE_DRC=$(ECO1_PATCH)/route_drc.rpt ROUTE_WIRES=$(ECO1_PATCH)/wires.txt \
+	      ROUTE_END_ITERATION=$(ECO1_ROUTE_END) $(ORFS_ECO1) NUM_CORES=$(ECO1_THREADS) run RUN_SCRIPT=eco/route_patch.tcl \
+	      RUN_LOG_NAME_STEM=6_0_route_$$attempt; then \
+	    [ $$(wc -l < $(ECO1_PATCH)/blocked.txt) -gt $$blocked ] && continue; \
 	    echo "eco1: routing of the patch failed with no spare cell left to avoid"; exit 1; \
 	  fi; \
+	  PATCH_OUT=$(ECO1_PATCH)/patched.odb ROUTE_WIRES=$(ECO1_PATCH)/wires.txt SPLICE_OUT=$(ECO1_PATCH)/spliced.odb \
+	    $(ORFS_ECO1) run RUN_SCRIPT=eco/splice_routes.tcl RUN_LOG_NAME_STEM=6_0_splice_$$attempt || exit 1; \
+	  CHECK_ODB=$(ECO1_PATCH)/spliced.odb PATCH_NETS=$(ECO1_PATCH)/nets.txt CHECK_REPORT=$(ECO1_PATCH)/drc_$$attempt.rpt \
+	    CHECK_MARKERS=$(ECO1_PATCH)/markers_$$attempt.txt openroad -exit -no_init -threads $(ECO1_THREADS) \
+	    eco/check_patch_drc.tcl > $(ECO1_LOGS)/6_0_check_$$attempt.log 2>&1 || exit 1; \
+	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb PATCH_NETS=$(ECO1_PATCH)/nets.txt CHECK_REPORT=$(ECO1_PATCH)/drc_base_$$attempt.rpt \
+	    CHECK_MARKERS=$(ECO1_PATCH)/markers_base_$$attempt.txt \
+	    CHECK_BOX="$$(sed -n 's/^drc check: box //p' $(ECO1_LOGS)/6_0_check_$$attempt.log)" \
+	    openroad -exit -no_init -threads $(ECO1_THREADS) eco/check_patch_drc.tcl > $(ECO1_LOGS)/6_0_check_base_$$attempt.log 2>&1 || exit 1; \
+	  CHECK_ODB=$(ECO1_PATCH)/spliced.odb PATCH_NETS=$(ECO1_PATCH)/nets.txt CHECK_MARKERS=$(ECO1_PATCH)/markers_$$attempt.txt \
+	    CHECK_BASE_MARKERS=$(ECO1_PATCH)/markers_base_$$attempt.txt PATCH_KEEPOUTS=$(ECO1_PATCH)/keepouts.txt \
+	    CHECK_BOX="$$(sed -n 's/^drc check: box //p' $(ECO1_LOGS)/6_0_check_$$attempt.log)" \
+	    openroad -exit -no_init -threads $(ECO1_THREADS) eco/check_patch_drc.tcl > $(ECO1_LOGS)/6_0_compare_$$attempt.log 2>&1; \
+	  status=$$?; grep "^drc check" $(ECO1_LOGS)/6_0_compare_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then \
+	    for step in patch route splice check compare; do cp $(ECO1_LOGS)/6_0_$${step}_$$attempt.log $(ECO1_LOGS)/6_0_$$step.log; done; \
+	    cp $(ECO1_PATCH)/spliced.odb $(ECO1_RESULTS)/6_1_fill.odb; break; \
+	  fi; \
+	  [ $$status -eq 2 ] && [ $$attempt -lt 6 ] || { echo "eco1: the patch's wiring is not clean after $$attempt attempts"; exit 1; }; \
 	done
-	PATCH_OUT=$(ECO1_PATCH)/patched.odb ROUTE_WIRES=$(ECO1_PATCH)/wires.txt SPLICE_OUT=$(ECO1_RESULTS)/6_1_fill.odb \
-	  $(ORFS_ECO1) run RUN_SCRIPT=eco/splice_routes.tcl RUN_LOG_NAME_STEM=6_0_splice
+	test -s $(ECO1_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO1) do-6_report
 	$(ORFS_ECO1) do-gds
 	SCAN_ODB=$(ECO1_ODB) SCAN_CHAINS=$(ECO1_RESULTS)/scan_chains.txt openroad -exit -no_init scripts/scan_chains.tcl
