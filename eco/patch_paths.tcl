@@ -10,21 +10,10 @@ set mode $::env(PATHS_MODE)
 set margin [expr {[info exists ::env(PATHS_MARGIN_PS)] ? $::env(PATHS_MARGIN_PS) : 0}]
 
 # one corner of the changed database, with sign-off's parasitics and the mode's constraints
-set platform [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
-foreach vt {RVT LVT SLVT} {
-  foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                  OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                  SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_db $::env(PATHS_ODB)
-read_spef $::env(PATHS_SPEF)
+set database $::env(PATHS_ODB)
+set spef $::env(PATHS_SPEF)
 set clock_tree_built 1
-source constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+source scripts/load_corner.tcl
 
 # the patch's nets and its register
 set block [ord::get_db_block]

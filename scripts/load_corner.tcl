@@ -41,5 +41,5 @@ if {$spef ne ""} {
   }
 }
 
-source constraints/func.sdc
+source constraints/[expr {[info exists mode] ? $mode : "func"}].sdc
 set_propagated_clock [all_clocks]

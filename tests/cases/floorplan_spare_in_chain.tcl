@@ -1,28 +1,8 @@
 # bad input for scripts/check_floorplan.tcl: a spare flop is spliced into chain 3 between its 100th
 # and 101st flops
+source [file join [file dirname [info script]] scan_chain_flops.tcl]
 set block [ord::get_db_block]
-set flops {}
-set net [[$block findBTerm {scan_in[3]}] getNet]
-# a port buffer may stand between a scan net and the next scan input
-while {[llength $flops] < 101} {
-  set next ""
-  set nets [list $net]
-  while {$next eq "" && [llength $nets]} {
-    set nets [lassign $nets net]
-    foreach pin [$net getITerms] {
-      if {[[$pin getMTerm] getName] eq "SI"} {
-        set next [$pin getInst]
-      } elseif {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
-        lappend nets [[[$pin getInst] findITerm Y] getNet]
-      }
-    }
-  }
-  if {$next eq ""} {
-    error "chain 3 ends after [llength $flops] flops"
-  }
-  lappend flops $next
-  set net [[$next findITerm QN] getNet]
-}
+set flops [chain_flops 3 101]
 set spare ""
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
