@@ -1005,7 +1005,16 @@ held wire. The cell is then listed as blocked and the patch is made again
 without it. In R22 both ``NAND2`` of group 48 were blocked, because an
 ``M2`` wire of net ``_013643_`` runs over their outputs, and the second
 attempt routed with no marker. A marker anywhere else stops the build.
-The tie-high net of group 48 is left with its tie cell alone and no wire.
+
+The scratch router does not check corner spacing between its wires and
+the held special nets, and the first spliced database broke that rule at
+14 places on ``M2`` and ``M3``. ``eco/check_patch_drc.tcl`` therefore runs
+the router's rule check (``drt::check_drc``) over the region of the
+patch's pins, 3 um around, on the spliced database and on the base. Each
+marker that the base does not have and that touches a patch net becomes a
+keep-out of the layer's spacing around it, and the patch's nets are routed
+again with those keep-outs as obstructions. A new marker between held nets
+alone stops the build, and so does a seventh attempt.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -382,7 +382,9 @@ target and power scripts were run on the placed database of the TAPS 3
 build, the floorplan check on the placed database of R06, and the view
 read-back at SS on R16's views with the abstract written as in R17. The
 spare report and the floorplan check's spare case ran on the placed
-database of R18.
+database of R18. The spare report's case, the chain tracer, the scan-shift
+option, the path report and the patch's rule check ran on R21's final
+database or R22's change of it.
 
 =========================  ======================================================  =======================================================
 Script                     Bad input                                               Output
@@ -413,6 +415,17 @@ Script                     Bad input                                            
 ``spare_report.tcl``       ``tests/cases/spares_channel_group_removed.tcl``: the   ``bank channel of reference banks 4 and 5 holds no
                            spare group in the channel of reference banks 4 and 5   spare group``, ``largest distance 52.26 um ... over
                            deleted with its tie nets                               the limit of 25 um``, ``SPARE REPORT FAIL``
-``spare_report.tcl``       ``tests/cases/floorplan_spare_in_chain.tcl``            ``spare flop spare_2_sdfh0 is in a scan chain: SI on
-                                                                                   net _004157_ ...``, ``SPARE REPORT FAIL``
+``spare_report.tcl``       ``tests/cases/spares_half_connected.tcl``:              ``spare spare_12_nand1 is half connected: A on logic,
+                           ``spare_12_nand1`` with ``A`` on logic, ``B`` tied      1 inputs on the ties of group 12, output open``,
+                           and its output open                                     ``SPARE REPORT FAIL``
+``scan_chains.tcl``        ``tests/cases/scan_chain_si_moved.tcl``: flop 101 of    ``chain 3: QN of u_capture.ref_data_align[47] ... has
+                           chain 3 takes its scan input from flop 51               2 scan successors``, ``979 scan flops in no chain``,
+                                                                                   ``SCAN CHAINS FAIL``
+``sim_scan_shift.sh``      ``--taken spare_48_sdfh0`` with release 1.1's chain     ``... does not name the taken spare spare_48_sdfh0
+                           file                                                    once``, ``SCAN-SHIFT FAIL``
+``cases_on_base.sh``       ``--rtl build/eco1/source/rtl``, the patched RTL, on    ``irq_done passes on the given RTL``, exit 1
+                           which the cases pass
+``patch_paths.tcl``        ``PATHS_MARGIN_PS=100`` at FF in ``func``               ``worst hold 18.5 ps``, ``PATCH PATHS FF func FAIL``
+``check_patch_drc.tcl``    R22's first spliced database, routed with no            14 new ``Corner Spacing`` and 3 ``Lef58EolKeepOut``
+                           keep-out                                                markers on patch nets, 17 keep-outs, exit 2
 =========================  ======================================================  =======================================================

@@ -5,8 +5,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 set patch_nets {}
 set file [open $::env(PATCH_NETS)]
-foreach name [split [string trim [read $file]] \n] {
-  dict set patch_nets $name 1
+foreach line [split [string trim [read $file]] \n] {
+  dict set patch_nets [lindex $line 0] 1
 }
 close $file
 

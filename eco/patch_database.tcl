@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set touched {}
+set pins_before {}
 
 proc um {value} {
   return [format %.1f [expr {double($value) / $::dbu}]]
@@ -308,6 +309,9 @@ proc reconnect {iterm net} {
   $inst setDoNotTouch 0
   foreach old [list [$iterm getNet] $net] {
     if {$old ne "NULL" && $old ne ""} {
+      if {![dict exists $::pins_before [$old getName]]} {
+        dict set ::pins_before [$old getName] [lmap pin [$old getITerms] {$pin getName}]
+      }
       lappend ::touched [$old getName]
       set net_held([$old getName]) [$old isDoNotTouch]
       $old setDoNotTouch 0
@@ -460,13 +464,25 @@ reconnect [$flop findITerm SE] $scan_enable
 puts "patch: scan [$scan_previous getName] -> [$flop getName] -> [$scan_next getName], SI from net [$scan_from getName],\
   SE on net [$scan_enable getName], chain [um $cost] um longer"
 
-# wires of every net whose pins changed
+# wires of the nets whose pins changed
+# A net that only gains pins keeps its wire, and routing adds a branch to the new pins. A net that
+# lost a pin is routed again whole, since its wire still reaches the pin.
 set patch_nets [lsort -unique [concat $touched [lmap net [dict values $new] {$net getName}]]]
+set classes {}
 foreach name $patch_nets {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  set pins [lmap pin [$net getITerms] {$pin getName}]
+  if {![dict exists $pins_before $name] || ![llength [dict get $pins_before $name]]} {
+    dict set classes $name new
+  } elseif {[llength [lmap pin [dict get $pins_before $name] {expr {$pin in $pins ? [continue] : $pin}}]]} {
+    dict set classes $name reroute
+  } else {
+    dict set classes $name [concat gain [lmap pin $pins {expr {$pin in [dict get $pins_before $name] ? [continue] : $pin}}]]
+  }
+  if {[lindex [dict get $classes $name] 0] ne "gain" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  puts "patch: net $name, [dict get $classes $name]"
 }
 foreach inst [array names taken] {
   $inst setDoNotTouch 1
@@ -476,7 +492,9 @@ dict for {group names} $used {
 }
 puts "patch: [array size taken] spare cells taken, [llength $patch_nets] nets to route"
 set file [open $::env(PATCH_NETS) w]
-puts $file [join $patch_nets \n]
+dict for {name class} $classes {
+  puts $file "$name $class"
+}
 close $file
 write_db $::env(PATCH_OUT)
 write_def $::env(PATCH_DEF)

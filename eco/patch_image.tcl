@@ -26,5 +26,5 @@ set area [lmap value [list [expr {$left - $margin}] [expr {$bottom - $margin}] [
 }]
 
 set ::image_area $area
-set ::image_nets [split [string trim [read [open $::env(IMAGE_NETS)]]] \n]
+set ::image_nets [lmap line [split [string trim [read [open $::env(IMAGE_NETS)]]] \n] {lindex $line 0}]
 gui::show "source [file dirname [info script]]/patch_image_view.tcl" false

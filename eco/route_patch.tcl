@@ -11,14 +11,20 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set started [clock seconds]
 
+# the patch's nets: new, routed again whole, or keeping their wire and gaining pins
 set patch_nets {}
+set gains {}
 set file [open $::env(PATCH_NETS)]
-foreach name [split [string trim [read $file]] \n] {
+foreach line [split [string trim [read $file]] \n] {
+  set name [lindex $line 0]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "route: no net $name"
   }
   dict set patch_nets $name $net
+  if {[lindex $line 1] eq "gain"} {
+    dict set gains $name [lrange $line 2 end]
+  }
 }
 close $file
 
@@ -80,6 +86,26 @@ proc def_patches {def} {
   return $patches
 }
 set patches [def_patches $::env(ROUTE_DEF)]
+proc hold {net special} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [wire_shapes $wire]
+  if {[dict exists $::patches [$net getName]]} {
+    incr ::patched_nets
+    foreach patch [dict get $::patches [$net getName]] {
+      lappend shapes [lreplace $patch 0 0 [$::tech findLayer [lindex $patch 0]]]
+    }
+  }
+  odb::dbWire_destroy $wire
+  set wire [odb::dbSWire_create $special ROUTED]
+  foreach shape $shapes {
+    odb::dbSBox_create $wire {*}$shape NONE
+    incr ::held_shapes
+  }
+  return $shapes
+}
 set held 0
 set held_shapes 0
 set patched_nets 0
@@ -87,29 +113,65 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $patch_nets [$net getName]]} {
     continue
   }
-  set wire [$net getWire]
   $net setSpecial
+  hold $net $net
   incr held
-  if {$wire eq "NULL"} {
-    continue
+}
+
+# A net that gains pins keeps its wire as a held special net of its own, and is routed from the new
+# pins to a tap pin on that wire where it passes nearest them. The tap lies on a wire segment of M2
+# to M5, away from the cells' pins, so that no pin gets a second via.
+dict for {name pins} $gains {
+  set net [dict get $patch_nets $name]
+  set special [odb::dbNet_create $block ${name}_held]
+  $special setSpecial
+  set shapes [hold $net $special]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[[$block findITerm $pin] getInst] getLocation] left bottom
+    set x [expr {$x + $left / [llength $pins]}]
+    set y [expr {$y + $bottom / [llength $pins]}]
   }
-  set shapes [wire_shapes $wire]
-  if {[dict exists $patches [$net getName]]} {
-    incr patched_nets
-    foreach patch [dict get $patches [$net getName]] {
-      lappend shapes [lreplace $patch 0 0 [$tech findLayer [lindex $patch 0]]]
+  set nearest ""
+  foreach shape $shapes {
+    if {[llength $shape] != 5 || [[lindex $shape 0] getName] ni {M2 M3 M4 M5}} {
+      continue
+    }
+    lassign $shape layer left bottom right top
+    set cost [expr {max($left - $x, 0, $x - $right) + max($bottom - $y, 0, $y - $top)}]
+    if {$nearest eq "" || $cost < [lindex $nearest 0]} {
+      set nearest [list $cost $shape]
     }
   }
-  odb::dbWire_destroy $wire
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    odb::dbSBox_create $special {*}$shape NONE
-    incr held_shapes
+  if {$nearest eq ""} {
+    error "route: the wire of $name has no segment on M2 to M5 for a tap"
   }
+  lassign [lindex $nearest 1] layer left bottom right top
+  set reach [expr {2 * [$layer getPitch]}]
+  if {$right - $left >= $top - $bottom} {
+    set centre [expr {min(max($x, $left + $reach), $right - $reach)}]
+    set box [list [expr {max($left, $centre - $reach)}] $bottom [expr {min($right, $centre + $reach)}] $top]
+  } else {
+    set centre [expr {min(max($y, $bottom + $reach), $top - $reach)}]
+    set box [list $left [expr {max($bottom, $centre - $reach)}] $right [expr {min($top, $centre + $reach)}]]
+  }
+  set tap [odb::dbBTerm_create $net ${name}_tap]
+  $tap setSigType SIGNAL
+  $tap setIoType INOUT
+  set tap_pin [odb::dbBPin_create $tap]
+  odb::dbBox_create $tap_pin $layer {*}$box
+  $tap_pin setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if {[$iterm getName] ni $pins} {
+      $iterm disconnect
+    }
+  }
+  puts "route: $name keeps its wire, new pins [join $pins {, }] join it at a tap on [$layer getName]\
+    ([join [lmap value $box {format %.3f [expr {double($value) / [$block getDbUnitsPerMicron]}]}] {, }]) um"
 }
-set patch_owners [llength [lmap name [dict keys $patches] {expr {[dict exists $patch_nets $name] ? [continue] : $name}}]]
-if {$patched_nets != $patch_owners} {
-  error "route: patches of [expr {$patch_owners - $patched_nets}] nets in the DEF found no held net"
+if {$patched_nets != [dict size $patches]} {
+  error "route: patches of [expr {[dict size $patches] - $patched_nets}] nets in the DEF found no held wire"
 }
 puts "route: $held nets held as special nets with $held_shapes shapes, [dict size $patch_nets] nets to route,\
   [expr {[clock seconds] - $started}] s"
@@ -147,6 +209,17 @@ if {[file exists $::env(ROUTE_DRC)]} {
 }
 set blocked {}
 set dbu [$block getDbUnitsPerMicron]
+# A marker between a gaining net's branch and its own held wire is no fault: they are one net in the
+# database, and the rule check of the spliced database judges their joint.
+set markers [lmap marker $markers {
+  lassign $marker type sources box
+  set names [lsort [lmap source $sources {string range $source 4 end}]]
+  if {[llength $names] == 2 && [lindex $names 1] eq "[lindex $names 0]_held"} {
+    puts "route: marker $type between [lindex $names 0] and its own held wire at $box, left to the rule check"
+    continue
+  }
+  set marker
+}]
 foreach marker $markers {
   lassign $marker type sources box
   puts "route: marker $type, $sources, $box"
@@ -194,7 +267,7 @@ dict for {name net} $patch_nets {
     lappend unrouted $name
     continue
   }
-  puts $out "net $name"
+  puts $out "[expr {[dict exists $gains $name] ? "append" : "net"}] $name"
   set net_patches [expr {[dict exists $routed_patches $name] ? [dict get $routed_patches $name] : {}}]
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire

@@ -6,6 +6,7 @@ set tech [[ord::get_db] getTech]
 # the patch's wires from the scratch routing, replayed step by step
 set file [open $::env(ROUTE_WIRES)]
 set nets 0
+set branches 0
 set steps 0
 foreach line [split [read $file] \n] {
   if {$line eq ""} {
@@ -13,16 +14,24 @@ foreach line [split [read $file] \n] {
   }
   set words [split $line]
   switch [lindex $words 0] {
-    net {
+    net - append {
       set net [$block findNet [lindex $words 1]]
       if {$net eq "NULL"} {
         error "splice: no net [lindex $words 1]"
       }
-      if {[$net getWire] ne "NULL"} {
-        error "splice: net [$net getName] already has a wire"
-      }
       set encoder [odb::dbWireEncoder]
-      $encoder begin [odb::dbWire_create $net]
+      if {[lindex $words 0] eq "append"} {
+        if {[$net getWire] eq "NULL"} {
+          error "splice: net [$net getName] has no wire to add a branch to"
+        }
+        $encoder append [$net getWire]
+        incr branches
+      } else {
+        if {[$net getWire] ne "NULL"} {
+          error "splice: net [$net getName] already has a wire"
+        }
+        $encoder begin [odb::dbWire_create $net]
+      }
       array unset junction
       incr nets
     }
@@ -67,5 +76,5 @@ foreach line [split [read $file] \n] {
   incr steps
 }
 close $file
-puts "splice: $nets nets, $steps wire steps"
+puts "splice: $nets nets, $branches of them branches added to a kept wire, $steps wire steps"
 write_db $::env(SPLICE_OUT)
