@@ -352,7 +352,8 @@ the top-level testbench (``+test=NAME``).
        spare cell left out.
      - R22: ``[frozen]`` with ``base_layers``, ``clock_tree``, ``ports``,
        ``pins``, ``pin_order`` and ``outline``, and the goal of no more
-       nets rerouted than the patch's 39. The clock report, clock-pin slew,
+       nets rerouted than the patch's 39. Nets that only gain a pin keep
+       their wire and get a branch. The clock report, clock-pin slew,
        port-register and target scripts run on the changed database.
    * - DR-33
      - Leaving the new flop out of the chains with ``SI`` and ``SE`` tied
@@ -390,9 +391,10 @@ the top-level testbench (``+test=NAME``).
        rebuilt base. ``eco/base.sha256`` holds R21's checksum, the build
        says whether the base matches, and ``make signoff`` fails when it
        does not.
-     - R22's patch log names each net found and by which rule; its base
-       check line. A rebuild of the patch from a fresh copy of the base
-       gave the same log.
+     - R22's patch log names each net found and by which rule, and its
+       base check line says that the rebuilt base equals R21's. The patch
+       was made in R22 from three copies of the base, with the same nets
+       found and the same cells taken each time.
    * - DR-36
      - With the enable in ``IRQ_EN`` bit 1, a release 1.1 driver that
        writes all ones to ``IRQ_EN``, which the release 1.1 interface

@@ -22,6 +22,14 @@ committed in ``handoff/``, each with a first line that names its
 generator, and sign-off's ``rebuilt`` check compares them with the ones
 that every ``make signoff`` builds. The committed Liberty files are
 R20's, and the committed LEF, written by R19, equals R20's byte for byte.
+Release 1.2's views, built by ``make eco1-views`` from the changed
+database into ``build/views_eco1/``, are committed in
+``handoff/release_1.2/``. Its LEF equals release 1.1's byte for byte,
+since the change is inside the block's metal. Its Liberty differs from
+release 1.1's in the APB arcs alone, by up to 205.6 ps at SS, 134.3 at
+TT and 93.3 at FF, because the patch adds logic before ``prdata[0]``,
+``prdata[8]`` and ``irq`` and loads the access and address nets. Every
+other arc differs by under 0.01 ps (R22).
 
 ==========================  ==================================================
 View                        Contents
@@ -189,9 +197,12 @@ tie nets ``spare_<group>_one`` and ``spare_<group>_zero``. Every spare is
 fixed and ``dont_touch``. The spare flops are clock sinks on the ``est``
 branch, on the always-on branch (two groups near the control logic) or on
 ``pclk`` (two groups near the register file), in no scan chain, so a flop
-taken into use is an unscanned flop. ``make signoff`` writes the spare
-report, with the groups by channel and the flops by branch, to
-``build/checks/spare_report.txt``.
+taken into use must be stitched into a chain in metal. Release 1.2 takes
+17 of them, from groups 48 to 51 (*DPD coefficient estimator
+specification*, section "Release 1.2 patch"). ``make signoff`` writes the
+spare report, with the groups by channel, the flops by branch and the
+cells taken, to ``build/checks/spare_report.txt`` and, for the changed
+database, ``build/checks/eco1_spare_report.txt``.
 
 Resets
 ------
@@ -212,7 +223,9 @@ Software sequence
    repeat this after every core reset.
 2. Write ``CHAIN``, ``DELAY``, ``STEP``, ``PASSES`` and ``TAP0`` to
    ``TAP3``.
-3. Write CAPTURE to ``CMD`` and wait for CAPTURED.
+3. Write CAPTURE to ``CMD`` and wait for CAPTURED, or, where
+   ``INFO[11:8]`` reads 1 or more (release 1.2), write 1 to
+   ``IRQ_CAPTURE`` and wait for ``irq``.
 4. Write ESTIMATE to ``CMD`` and wait for DONE or ``irq``. The
    coefficients leave on the coefficient port, and stay in place for the
    next estimation of the same chain.

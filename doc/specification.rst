@@ -991,30 +991,37 @@ whose hop it lengthens least, here by 0 um because it lies between them.
 ``scripts/scan_chains.tcl`` traces the chains of the changed database by
 connectivity, and that chain file drives the scan-shift simulation.
 
-Only the patch's nets are routed, 39 in all: the new nets, the nets that
-gain or lose a pin, and the tie nets of the groups used.
-``eco/route_patch.tcl`` reads the patched database as DEF in a scratch
-session, turns every other signal net into a special net whose wires are
-special boxes of the same shapes, with the patches (``RECT``) read from the
-DEF, and routes the patch's nets alone. The router therefore treats every
-other wire as fixed metal and cannot move a neighbour or a clock trunk.
-``eco/splice_routes.tcl`` then writes each routed wire into the patched
-database step by step. A router marker between a patch net and a held net
-at a spare cell's pin shows a pin that cannot be reached without moving a
-held wire. The cell is then listed as blocked and the patch is made again
-without it. In R22 both ``NAND2`` of group 48 were blocked, because an
-``M2`` wire of net ``_013643_`` runs over their outputs, and the second
-attempt routed with no marker. A marker anywhere else stops the build.
+Only the patch's nets are routed, 39 in all: 17 new nets, 11 existing
+nets that gain a pin and 11 that lose one (the old ``D`` net of ``irq``,
+the two read-data nets, the scan net ahead of the new flop and seven tie
+nets). ``eco/route_patch.tcl`` reads the patched database as DEF in a
+scratch session and turns every other signal net into a special net whose
+wires are special boxes of the same shapes, with the patches (``RECT``)
+read from the DEF. The router treats them as fixed metal, so it cannot
+move a neighbour or a clock trunk. A net that gains a pin keeps its wire:
+in the scratch session that wire becomes a held net of its own, and the
+new pins are routed to a tap pin laid on it where it passes nearest them,
+on ``M2`` to ``M5`` and away from the cells' pins. A net that loses a pin
+is routed again whole, and so is every new net. ``eco/splice_routes.tcl``
+then writes each routed wire, or each branch onto a kept wire, into the
+patched database step by step.
+
+A router marker between a patch net and a held net at a spare cell's pin
+shows a pin that cannot be reached without moving a held wire. The cell
+is then listed as blocked and the patch is made again without it. In R22
+both ``NAND2`` of group 48 were blocked, because an ``M2`` wire of net
+``_013643_`` runs over their outputs. A marker elsewhere stops the build.
 
 The scratch router does not check corner spacing between its wires and
-the held special nets, and the first spliced database broke that rule at
-14 places on ``M2`` and ``M3``. ``eco/check_patch_drc.tcl`` therefore runs
-the router's rule check (``drt::check_drc``) over the region of the
-patch's pins, 3 um around, on the spliced database and on the base. Each
-marker that the base does not have and that touches a patch net becomes a
+the held special nets. ``eco/check_patch_drc.tcl`` therefore runs the
+router's rule check (``drt::check_drc``) over the region of the patch's
+pins, 3 um around, on the spliced database and on the base. Each marker
+that the base does not have and that touches a patch net becomes a
 keep-out of the layer's spacing around it, and the patch's nets are routed
 again with those keep-outs as obstructions. A new marker between held nets
-alone stops the build, and so does a seventh attempt.
+alone stops the build, and so does a seventh attempt. In R22 the patch
+routed clean at the fourth attempt: the second found 7 corner-spacing
+markers, the third 2, and the fourth none that the base lacks.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -176,7 +176,7 @@ signoff-eco1-layout-checks:
 	$(call check,eco1_spare_report,SPARE_ODB=$(ECO1_ODB) SPARE_REPORT=$(CHECKS)/eco1_spare_report.txt \
 	  openroad -exit -no_init -threads 4 scripts/spare_report.tcl)
 	$(call check,eco1_power_windows,scripts/power_windows.sh --odb $(ECO1_ODB) --netlist $(ECO1_RESULTS)/6_final.v \
-	  --spef $(ECO1_RESULTS)/6_final.spef --threads 4 --out build/power_windows_eco1)
+	  --spef $(ECO1_RESULTS)/6_final.spef --design $(ECO1_SOURCE)/design.json --threads 4 --out build/power_windows_eco1)
 	$(call check,eco1_clock_tree_slew,SLEW_ODB=$(ECO1_ODB) SLEW_SPEF_SS=$(ECO1_FINAL_PARASITICS)/parasitics/SS.spef \
 	  SLEW_SPEF_TT=$(ECO1_FINAL_PARASITICS)/parasitics/TT.spef SLEW_SPEF_FF=$(ECO1_FINAL_PARASITICS)/parasitics/FF.spef \
 	  SLEW_REPORT=$(CHECKS)/eco1_clock_tree_slew.txt SLEW_WORK=$(CHECKS)/eco1_clock_slew SLEW_THREADS=4 scripts/clock_tree_slew.sh)

@@ -49,6 +49,8 @@ R20    R19 with the trunk ceiling at   sign-off     +18.5     0          +2.2   
        342 ps and a port floor
 R21    release 1.1, clean checkout     sign-off,    +18.5     0          +2.2    0         0      23,703, 54%
        of ``643584f``                  release
+R22    R21's base reused, release 1.2  sign-off     +18.5     0          +2.2    0         0      23,716, 54%
+       change as a metal ECO           trial
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 ``signoff.csv`` holds the main figures of R21, written by ``signoff run
@@ -76,3 +78,4 @@ Records
 * R19: *Release 1.1 scripts from a clean checkout*
 * R20: *Clock-tree padding for the insertion and west-window targets*
 * R21: *Release 1.1 run*
+* R22: *Release 1.2 trial*

@@ -2,10 +2,11 @@
 set -u -o pipefail
 
 usage() {
-  echo "usage: $0 --odb FILE --netlist FILE [--spef FILE] [--out DIR] [--max-pct N] [--threads N]"
+  echo "usage: $0 --odb FILE --netlist FILE [--spef FILE] [--design FILE] [--out DIR] [--max-pct N] [--threads N]"
   echo "  --odb FILE      database the power is computed on"
   echo "  --netlist FILE  its netlist, simulated with cells read from the SS Liberty"
   echo "  --spef FILE     routed parasitics; without them the figures are for development only"
+  echo "  --design FILE   design file that names the bench, design.json by default"
   echo "  --out DIR       work folder, build/checks/power by default"
   echo "  --max-pct N     limit on idle over full-load standard-cell power, 15 by default"
   echo "  --threads N     build and analysis threads, 4 by default"
@@ -23,6 +24,7 @@ cd "$repo"
 odb=""
 netlist=""
 spef=""
+design=design.json
 out=build/checks/power
 max_pct=15
 threads=4
@@ -32,6 +34,7 @@ while [ $# -gt 0 ]; do
     --odb) odb=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --max-pct) max_pct=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
@@ -73,7 +76,7 @@ awk '
 
 # bench around the netlist
 # The build is skipped when its inputs are unchanged since the last one.
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') || fail "cannot read design.json"
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || fail "cannot read $design"
 # The clock tree swaps the gates to stronger cells of the same function, so each gate cell in the
 # netlist gets the model of tb/models under its own name.
 gates=$(grep -o 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' "$netlist" | sort -u)
