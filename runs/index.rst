@@ -54,8 +54,9 @@ R22    R21's base reused, release 1.2  sign-off     +18.5     0          +2.2   
 =====  ==============================  ===========  ========  =========  ======  ========  =====  ==================
 
 ``signoff.csv`` holds the main figures of R21, written by ``signoff run
---record`` on its ECO database. The ``record`` check holds every later run to
-them within 2%.
+--record`` on its ECO database, and those of ``dpd_est_eco1`` from R22's
+changed database. The ``record`` check holds every later run to them
+within 2%.
 
 Records
 -------

@@ -112,6 +112,12 @@ target passes the patched one. Idle power is 5.64% of full load at SS
     idle standard-cell power 5.64% of full load at SS, limit 15% PASS
     POWER WINDOWS PASS
 
+``signoff run signoff/dpd_est_eco1.toml --record`` on the same database
+then ended ``SIGNOFF PASS dpd_est_eco1: 30 passed; not applicable:
+antenna, levels, faults, record`` and added the change's 18 rows to
+``runs/signoff.csv`` beside R21's. The release run is to renew them from
+its own database.
+
 What was not run
 ----------------
 

@@ -30,7 +30,7 @@ R22 is `make signoff` in a copy of R21's build folder, whose base stages were re
 | Changed paths, worst setup and hold (`eco/patch_paths.tcl`, sign-off's parasitics) | `func`: +833.2 and +60.5 ps at SS, +1278.2 and +18.6 ps at FF; `shift`: +833.2 and +81.7 ps at SS, +1278.2 and +37.0 ps at FF |
 | Routing attempts | 4: two `NAND2` of group 48 blocked by a held `M2` wire, then keep-outs for 7 and 2 corner-spacing markers |
 
-Sign-off of the change, `signoff run signoff/dpd_est_eco1.toml` on the second version's database, passed 30 checks, `frozen`, `goals`, `equiv`, `rtl`, `routing`, `drc`, `slack` and `gatesim` among them, and failed `record` alone, because `runs/signoff.csv` had no row for `dpd_est_eco1` yet. The project's scripts passed on the changed database. Targets of the changed database (R22):
+Sign-off of the change, `signoff run signoff/dpd_est_eco1.toml` on the second version's database, passed 30 checks, `frozen`, `goals`, `equiv`, `rtl`, `routing`, `drc`, `slack` and `gatesim` among them, and failed `record` alone, because `runs/signoff.csv` had no row for `dpd_est_eco1` yet; `--record` on the same database then ended `SIGNOFF PASS` with 30 checks. The project's scripts passed on the changed database. Targets of the changed database (R22):
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -50,7 +50,7 @@ Sign-off of the change, `signoff run signoff/dpd_est_eco1.toml` on the second ve
 
 ### Open for release 1.2
 
-- The release run itself, and the `dpd_est_eco1` rows of `runs/signoff.csv`, which `signoff run --record` writes from it.
+- The release run itself. `runs/signoff.csv` holds the change's rows from R22's database (`signoff run --record` ended `SIGNOFF PASS` on 30 checks), and the release run is to renew them from its own.
 - The scratch router does not see corner spacing against held wires, so the patch's wiring is made clean by keep-outs over up to six attempts, and each attempt's router run spends about 10 minutes on a marker between a branch and its own held wire that it cannot clear. The change's build took an hour in R22, four attempts and the final report.
 - Two spare `NAND2` cells of group 48 cannot be reached without moving a held `M2` wire, and the patch leaves them out.
 - After the change, the nearest free `AOI22x1` is 32.5 um from the farthest logic cell, over the 20 um that the spare grid aims at; every other type stays within 21.6 um.
