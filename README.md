@@ -141,7 +141,7 @@ The SRAM timing views are typical only, so paths through the macros, their power
 - The `mem` branch's west distribution net has 58.8 ps of slew at SS, inside the 60 ps limit, and its `BUFx24` driver is already the largest buffer.
 - The LEF abstract shows the grid only as the M9 pins, so the M8 straps are not in it (see *Integration notes*).
 - Two mutants of the control draw survive, with the reason no port test can reach them in *Verification*.
-- The scan inputs are false paths in `func`, with a proof per scan cell (`scripts/prove_scan_in_func.sh`). The flow's own SDC, not sign-off's, leaves `scan_en` without a setup check.
+- The scan inputs are false paths in `func`, with a proof per scan cell (`scripts/prove_scan_in_func.sh`). No sign-off mode timed `scan_en`, since both held it by case analysis (0 in `func`, 1 in `shift`), and the flow's own SDC has a false path on its setup.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
