@@ -9,6 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set target $::env(RESULTS_DIR)/6_1_fill.odb
 set started [clock seconds]
+source flow/cts_clock.tcl
 
 # sign-off's parasitics, one file for each corner
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
@@ -52,17 +53,16 @@ proc clock_nets {} {
   set nets {}
   foreach inst [$::block getInsts] {
     if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-      set driver [get_pins [$iterm getName]]
-      if {![sta::is_clock $driver]} continue
-      set slew 0
-      foreach pin [concat $driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]] {
-        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      }
-      lappend nets [list $inst $slew]
+    set output [clock_output $inst]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set driver [get_pins [$output getName]]
+    if {![sta::is_clock $driver]} continue
+    set slew 0
+    foreach pin [concat $driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]] {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
+    lappend nets [list $inst $slew]
   }
   return [lsort -real -decreasing -index 1 $nets]
 }
@@ -134,21 +134,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
 # A clock net that stays over the build slew with its driver at the largest size is routed again,
 # on the clock layers set above.
-set largest_nets {}
-foreach inst $largest {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-    lappend largest_nets [$net getName]
-    puts "eco clock: [$net getName] routed again on M6 and M7"
-  }
-}
+set largest_nets [lmap inst $largest {
+  set name [[[clock_output $inst] getNet] getName]
+  puts "eco clock: $name routed again on M6 and M7"
+  set name
+}]
 
 # late sinks
 # The routed tree can end later than its estimate, most where port padding stands on a branch. A
 # padding cell on the path of a sink later than CLOCK_INSERTION_PS moves to the next faster
 # threshold flavour, one step a pass. The trunk padding is left alone, since it moves every sink.
-source flow/cts_clock.tcl
 
 set flavours {R L SL}
 for {set pass 0} {$pass < 2} {incr pass} {

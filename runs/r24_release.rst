@@ -119,9 +119,11 @@ checkout, then applied the release bars and compared the record::
     SIGNOFF PASS dpd_est: 30 passed; not applicable: frozen, antenna, levels, faults
 
 After the release, the ECO's walk up the clock path was replaced by
-``cells_above`` of ``flow/cts_clock.tcl``, which the tree already had. The
-ECO run again with that script on R24's routed database, on 8 threads,
-wrote a ``6_1_fill.odb`` equal to R24's byte for byte.
+``cells_above`` of ``flow/cts_clock.tcl``, which the tree already had, and
+its two loops over a clock cell's output pins by ``clock_output`` of the
+same file. The ECO was run again after each change on R24's routed
+database, on 8 threads, and each time wrote a ``6_1_fill.odb`` equal to
+R24's byte for byte.
 
 A clean clone of ``776aa19`` passed ``.ci/run`` with an empty HOME in 27
 minutes, beside that run.
